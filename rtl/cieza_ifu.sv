@@ -455,24 +455,24 @@ module cieza_ifu
   // decode port fields
   assign dec_instr0 = dec_slot0.instr;
   assign dec_pc0 = dec_slot0.pc;
-  assign dec_alt0 = dec_slot0.alt;
+  assign dec_alt0 = alternate_address(dec_slot0.instr, dec_slot0.pc);
   assign dec_hist0 = dec_slot0.hist;
   assign dec_ras0 = dec_slot0.ras;
-  assign dec_cidx0 = dec_slot0.cidx;
+  assign dec_cidx0 = counter_index(dec_slot0.pc, dec_slot0.hist);
   assign dec_hit0 = dec_slot0.hit;
   assign dec_instr1 = dec_slot1.instr;
   assign dec_pc1 = dec_slot1.pc;
-  assign dec_alt1 = dec_slot1.alt;
+  assign dec_alt1 = alternate_address(dec_slot1.instr, dec_slot1.pc);
   assign dec_hist1 = dec_slot1.hist;
   assign dec_ras1 = dec_slot1.ras;
-  assign dec_cidx1 = dec_slot1.cidx;
+  assign dec_cidx1 = counter_index(dec_slot1.pc, dec_slot1.hist);
   assign dec_hit1 = dec_slot1.hit;
   assign dec_br_pc = dec_record.pc;
   assign dec_br_instr = dec_record.instr;
   assign dec_br_target = dec_record.target;
   assign dec_br_hist = dec_record.hist;
   assign dec_br_ras = dec_record.ras;
-  assign dec_br_cidx = dec_record.cidx;
+  assign dec_br_cidx = counter_index(dec_record.pc, dec_record.hist);
 
   // memory side
   ifu_memory #(

@@ -54,7 +54,6 @@ module ifu_fold
   // F3 registers
   logic [PC_W-1:0]   f3_pc;
   logic [3:0][31:0]  f3_instr;
-  logic [3:0][PC_W-1:0] f3_alt;
   logic              f3_branch_hit;
   logic [1:0]        f3_branch_slot;
   logic [HIST_W-1:0] f3_hist;
@@ -72,7 +71,6 @@ module ifu_fold
   // F4 registers
   logic [PC_W-1:0]   f4_pc;
   logic [3:0][31:0]  f4_instr;
-  logic [3:0][PC_W-1:0] f4_alt;
   logic [3:0]        f4_hit;
   logic [HIST_W-1:0] f4_hist;
   logic [RAS_W-1:0]  f4_ras_pointer;
@@ -84,34 +82,13 @@ module ifu_fold
   logic [PC_W-1:0]   branch_pc;
   logic [2:0]        count_fold;
   logic [2:0]        count_through;
-  logic [3:0][PC_W-1:0] slot_alt;
   logic [3:0][31:0]  packed_instr;
-  logic [3:0][PC_W-1:0] packed_alt;
   logic [3:0]        packed_hit;
   logic [RAS_W-1:0]  record_ras;
-
-  // alternate addresses: PC + immediate for branches and jal, else PC + 4.
-  // They are added in F2, which leaves F3 to the late fold select.
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      logic [31:0] word;
-      logic [31:0] offset;
-      word = instr[s];
-      if (word[6:0] == 7'b1100011) begin
-        offset = {{20{word[31]}}, word[7], word[30:25], word[11:8], 1'b0};
-      end else if (word[6:0] == 7'b1101111) begin
-        offset = {{12{word[31]}}, word[19:12], word[20], word[30:21], 1'b0};
-      end else begin
-        offset = 32'd4;
-      end
-      slot_alt[s] = PC_W'(({f2_pc[PC_W-1:2], 2'(s), 2'b00} + offset) >> 2);
-    end
-  end
 
   always_ff @(posedge clk) begin
     f3_pc <= f2_pc;
     f3_instr <= instr;
-    f3_alt <= slot_alt;
     f3_branch_hit <= branch_hit;
     f3_branch_slot <= branch_slot;
     f3_hist <= branch_hist;
@@ -162,7 +139,6 @@ module ifu_fold
       logic [1:0] slot;
       slot = entry_slot + 2'(k);
       packed_instr[k] = f3_instr[slot];
-      packed_alt[k] = f3_alt[slot];
       packed_hit[k] = f3_branch_hit && slot == f3_branch_slot && 3'(entry_slot) + 3'(k) <= 3'd3;
     end
   end
@@ -186,7 +162,6 @@ module ifu_fold
   always_ff @(posedge clk) begin
     f4_pc <= f3_pc;
     f4_instr <= packed_instr;
-    f4_alt <= packed_alt;
     f4_hit <= packed_hit;
     f4_hist <= f3_hist;
     f4_ras_pointer <= f3_ras_pointer;
@@ -197,7 +172,6 @@ module ifu_fold
     f4_record.target <= f3_target;
     f4_record.hist <= f3_hist;
     f4_record.ras <= record_ras;
-    f4_record.cidx <= {branch_pc[7:0], f3_hist};
   end
 
   // F4 queue entries
@@ -209,10 +183,8 @@ module ifu_fold
       hist = f4_hit[k] ? f4_hist : '0;
       f4_entries[k].instr = f4_instr[k];
       f4_entries[k].pc = pc;
-      f4_entries[k].alt = f4_alt[k];
       f4_entries[k].hist = hist;
       f4_entries[k].ras = f4_ras_pointer;
-      f4_entries[k].cidx = {pc[7:0], hist};
       f4_entries[k].hit = f4_hit[k];
     end
   end

@@ -44,13 +44,15 @@ package ifu_pkg;
   localparam int TAC_TARGET_LSB = 10;
   localparam int TAC_HIST_LSB = 6;
 
+  // Queue entries and records keep only what cannot be rebuilt. An entry's
+  // alternate address follows from its instruction and pc, and every counter
+  // index is the pc's low byte with the history, so both are formed at the
+  // decode port.
   typedef struct packed {
     logic [31:0] instr;
     logic [PC_W-1:0] pc;
-    logic [PC_W-1:0] alt;
     logic [HIST_W-1:0] hist;
     logic [RAS_W-1:0] ras;
-    logic [CIDX_W-1:0] cidx;
     logic hit;
   } iq_entry_t;
 
@@ -60,11 +62,29 @@ package ifu_pkg;
     logic [PC_W-1:0] target;
     logic [HIST_W-1:0] hist;
     logic [RAS_W-1:0] ras;
-    logic [CIDX_W-1:0] cidx;
   } br_record_t;
 
   // packed widths of the queue entry and the branch record
-  localparam int IQ_ENTRY_W = 32 + 2 * PC_W + HIST_W + RAS_W + CIDX_W + 1;
-  localparam int BR_RECORD_W = 32 + 2 * PC_W + HIST_W + RAS_W + CIDX_W;
+  localparam int IQ_ENTRY_W = 32 + PC_W + HIST_W + RAS_W + 1;
+  localparam int BR_RECORD_W = 32 + 2 * PC_W + HIST_W + RAS_W;
+
+  // alternate address: pc plus the immediate for a conditional branch or
+  // jal, else pc plus 4
+  function automatic logic [PC_W-1:0] alternate_address(logic [31:0] word, logic [PC_W-1:0] pc);
+    logic [31:0] offset;
+    if (word[6:0] == 7'b1100011) begin
+      offset = {{20{word[31]}}, word[7], word[30:25], word[11:8], 1'b0};
+    end else if (word[6:0] == 7'b1101111) begin
+      offset = {{12{word[31]}}, word[19:12], word[20], word[30:21], 1'b0};
+    end else begin
+      offset = 32'd4;
+    end
+    return PC_W'(({pc, 2'b00} + offset) >> 2);
+  endfunction
+
+  // counter index of a branch at this pc with this history
+  function automatic logic [CIDX_W-1:0] counter_index(logic [PC_W-1:0] pc, logic [HIST_W-1:0] hist);
+    return {pc[7:0], hist};
+  endfunction
 
 endpackage

@@ -7,7 +7,7 @@
 // every record has a clock gate of its own and plain flops behind it, while
 // the pointers run on the free clock, with the flush as the last mux ahead
 // of every pointer. A flush empties the queues by moving the tails to the
-// heads, which keeps it off the heads and their one-hot read selects.
+// heads, which keeps it off the heads and their read indexes.
 module ifu_queue
   import ifu_pkg::*;
 (
@@ -43,14 +43,12 @@ module ifu_queue
   logic [4:0]      iq_head;
   logic [4:0]      iq_head_next;
   logic [2:0]      rq_head_next;
-  logic [IQ_DEPTH-1:0] head0_select;
-  logic [IQ_DEPTH-1:0] head1_select;
+  logic [3:0]      head1_index;
   logic [4:0]      iq_tail;
   logic [2:0]      rq_head;
   logic [2:0]      rq_tail;
   logic [IQ_DEPTH-1:0] entry_clk;
-  iq_entry_t [IQ_DEPTH-1:0] head0_part;
-  iq_entry_t [IQ_DEPTH-1:0] head1_part;
+  iq_entry_t [IQ_DEPTH-1:0] entry_out;
   logic [RQ_DEPTH-1:0] record_write;
   logic [RQ_DEPTH-1:0] record_clk;
   br_record_t [RQ_DEPTH-1:0] record_out;
@@ -88,17 +86,16 @@ module ifu_queue
     end
   end
 
-  // The head entries are selected by one-hot registers that follow the
-  // head pointer, so the wide read mux needs no decode of the pointer.
+  // The second head has its own index register, so that no adder stands
+  // ahead of its read mux. Binary indexes keep the read selects to eight
+  // wires a thread, since these run the length of the thread's storage.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       iq_head <= '0;
-      head0_select <= IQ_DEPTH'(1);
-      head1_select <= IQ_DEPTH'(2);
+      head1_index <= 4'd1;
     end else begin
       iq_head <= iq_head_next;
-      head0_select <= IQ_DEPTH'(1) << iq_head_next[3:0];
-      head1_select <= IQ_DEPTH'(1) << (iq_head_next[3:0] + 4'd1);
+      head1_index <= iq_head_next[3:0] + 4'd1;
     end
   end
 
@@ -141,8 +138,7 @@ module ifu_queue
       entries[j] <= rotated[j % 4];
     end
 
-    assign head0_part[j] = entries[j] & {IQ_ENTRY_W{head0_select[j]}};
-    assign head1_part[j] = entries[j] & {IQ_ENTRY_W{head1_select[j]}};
+    assign entry_out[j] = entries[j];
   end
 
   // records
@@ -166,14 +162,8 @@ module ifu_queue
   // Storage is read only by constant index, here and through the per-record
   // wires, since a variable index into an array written on several gated
   // clocks makes the simulator's lint flag the array as multiply driven.
-  always_comb begin
-    head0 = '0;
-    head1 = '0;
-    for (int j = 0; j < IQ_DEPTH; j++) begin
-      head0 = head0 | head0_part[j];
-      head1 = head1 | head1_part[j];
-    end
-  end
+  assign head0 = entry_out[iq_head[3:0]];
+  assign head1 = entry_out[head1_index];
   assign record0 = record_out[rq_head[1:0]];
   assign record0_distance = position_out[rq_head[1:0]] - iq_head;
   assign record1_distance = position_out[rq_head[1:0] + 2'd1] - iq_head;
