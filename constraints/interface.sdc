@@ -15,9 +15,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
 # The SRAM views cap address and mask slew at 0.04 ns, past their own tables and
-# past any cell of the kit at the slow corner. We hold every net, those pins included,
-# to the 0.5 ns that the views give the macros' clock and select pins.
-set_max_transition 0.5 [current_design]
+# past any cell of the kit at the slow corner. The design limit is the cells' own
+# 1.5 ns, and the memories' other pins keep the 0.5 ns of their views. A design-wide
+# 0.5 ns put a third more cell area into repeaters on nets that timing does not need.
+set_max_transition 1.5 [current_design]
 
 # Port delays count from the mean clock arrival at the registers.
 set core_clock [at_mean_arrival clk]

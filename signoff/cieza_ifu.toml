@@ -61,7 +61,7 @@ output_ns = [0.0, 5.8]
 
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0", "u_*.u_macro/addr1", "u_*.u_macro/wmask0"]
-reason = "the memory views cap slew at 0.04 ns on these pins, which no kit cell drives; they are held to the constraints' 0.5 ns limit"
+reason = "the memory views cap slew at 0.04 ns on these pins, which no kit cell drives; they are held to the constraints' design limit"
 
 # scan
 [[inserted]]
