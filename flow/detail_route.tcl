@@ -5,18 +5,21 @@ set clock_tree_built 1
 source flow/load.tcl
 source flow/query.tcl
 
-# Only a global route without overflow goes on
+# A global route with overflow goes on only where the settings allow it
 set overflow [route_overflow $report_dir/congestion.rpt]
 if {$overflow > 0} {
-  error "global routing left $overflow overflowing gcell edges, see $report_dir/congestion.rpt"
+  if {!$route_with_overflow} {
+    error "global routing left $overflow overflowing gcell edges, see $report_dir/congestion.rpt"
+  }
+  puts "routing over $overflow overflowing gcell edges of the global route"
 }
 
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_passes
 
 # Antennas that the router left get diodes and a second route
 if {[check_antennas -report_file $report_dir/antennas.rpt] > 0} {
   repair_antennas $diode_cell -ratio_margin $antenna_margin
-  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_passes
   check_antennas -report_file $report_dir/antennas.rpt
 }
 

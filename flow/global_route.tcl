@@ -36,11 +36,10 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair on the routes, then route the changed nets again. A route with
-# overflow is kept as it is for its reports, since no repair would save it.
+# Repair on the routes, then route the changed nets again
 set overflow [route_overflow $report_dir/congestion.rpt]
 puts "$overflow overflowing gcell edges"
-if {$overflow == 0} {
+if {$overflow == 0 || $route_with_overflow} {
   global_route -start_incremental
   repair_design
   repair_timing -setup

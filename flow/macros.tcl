@@ -19,9 +19,11 @@ set halo [expr {round($macro_halo * $dbu)}]
 
 # Spread one row between the end insets. The channel east of wide_west, if
 # any, takes wide_width and the others share the rest evenly. Each x is on
-# the site grid, and each top edge is moved to the nearest grid offset.
-proc place_row {row orient bottom wide_west wide_width} {
-  global memories core site_width inset grid offset dbu min_channel
+# the site grid. The south row stands on the south band and the north row
+# hangs from the north band, each macro's top edge moved inward to the
+# nearest grid offset.
+proc place_row {row orient side wide_west wide_width} {
+  global memories core site_width inset grid offset dbu min_channel north_band south_band
   set widths 0
   foreach wrapper $row {
     incr widths [[[dict get $memories $wrapper] getMaster] getWidth]
@@ -42,8 +44,13 @@ proc place_row {row orient bottom wide_west wide_width} {
     set master [$inst getMaster]
     set sites [expr {round(($x - [$core xMin]) / $site_width)}]
     set left [expr {[$core xMin] + $sites * $site_width}]
-    set top [expr {$bottom + [$master getHeight]}]
-    set top [expr {round(double($top - $offset) / $grid) * $grid + $offset}]
+    if {$side eq "south"} {
+      set top [expr {[$core yMin] + round($south_band * $dbu) + [$master getHeight]}]
+      set top [expr {int(ceil(double($top - $offset) / $grid)) * $grid + $offset}]
+    } else {
+      set top [expr {[$core yMax] - round($north_band * $dbu)}]
+      set top [expr {int(floor(double($top - $offset) / $grid)) * $grid + $offset}]
+    }
     set low [expr {$top - [$master getHeight]}]
     place_macro -macro_name [$inst getName] -orientation $orient -exact \
       -location [list [expr {double($left) / $dbu}] [expr {double($low) / $dbu}]]
@@ -56,28 +63,35 @@ proc place_row {row orient bottom wide_west wide_width} {
   }
 }
 
-# South row first, north row a spine above it
-place_row $south_row $south_orient [expr {[$core yMin] + round($south_band * $dbu)}] {} 0
+place_row $south_row $south_orient south {} 0
+place_row $north_row $north_orient north \
+  [lindex $execute_channel 0] [expr {round($execute_channel_width * $dbu)}]
+
+# The spine takes what the rows leave between them
 set south_top 0
 foreach wrapper $south_row {
   set south_top [expr {max($south_top, [[[dict get $memories $wrapper] getBBox] yMax])}]
 }
-place_row $north_row $north_orient [expr {$south_top + round($spine_height * $dbu)}] \
-  [lindex $execute_channel 0] [expr {round($execute_channel_width * $dbu)}]
-
-# The north band takes what the outline leaves above the north row
-set north_top 0
+set north_bottom [$core yMax]
 foreach wrapper $north_row {
-  set north_top [expr {max($north_top, [[[dict get $memories $wrapper] getBBox] yMax])}]
+  set north_bottom [expr {min($north_bottom, [[[dict get $memories $wrapper] getBBox] yMin])}]
 }
-set north_left [expr {[$core yMax] - $north_top}]
-if {$north_left < round($north_band * $dbu) - $grid / 2} {
-  error [format "north band of %.2f um" [expr {double($north_left) / $dbu}]]
+set spine [expr {double($north_bottom - $south_top) / $dbu}]
+if {$spine < $spine_height} {
+  error [format "spine of %.2f um, below the %.0f um that the plan needs" $spine $spine_height]
 }
+puts [format "spine %.2f um at its narrowest" $spine]
 
 # Halos
+# Each halo on the outer side reaches the core edge, so the bands carry only
+# the routes to the memories' port 0 pins, which face them.
 dict for {wrapper inst} $memories {
-  odb::dbBox_create $inst $halo $halo $halo $halo
+  set box [$inst getBBox]
+  if {$wrapper in $north_row} {
+    odb::dbBox_create $inst $halo $halo $halo [expr {max($halo, [$core yMax] - [$box yMax])}]
+  } else {
+    odb::dbBox_create $inst $halo [expr {max($halo, [$box yMin] - [$core yMin])}] $halo $halo
+  }
 }
 
 # Soft blockages over both mouths of every channel

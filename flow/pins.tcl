@@ -158,15 +158,34 @@ foreach channel $decode_channels pins $channel_pins {
   }
 }
 
-# AXI port centred on the south edge
+# AXI port over the south channel nearest the middle of the edge, since
+# the rows stand on the edges and only channels reach them
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set half [expr {round($axi_pin_span * $dbu / 2)}]
+set axi_channel ""
+foreach channel [row_channels $memories $south_row $halo] {
+  lassign $channel x1 y1 x2 y2
+  set distance [expr {abs(($x1 + $x2) / 2 - $middle)}]
+  if {$axi_channel eq "" || $distance < $axi_distance} {
+    set axi_channel $channel
+    set axi_distance $distance
+  }
+}
+lassign $axi_channel x1 y1 x2 y2
 set_io_pin_constraint -pin_names $axi \
-  -region bottom:[microns [expr {$middle - $half}]]-[microns [expr {$middle + $half}]]
+  -region bottom:[microns [expr {$x1 - $halo}]]-[microns [expr {$x2 + $halo}]]
 
-# Clocks, resets and scan on the short edges
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
+# Clocks, resets and scan on the short edges, level with the spine
+set spine_low [$core yMin]
+set spine_high [$core yMax]
+foreach wrapper $south_row {
+  set spine_low [expr {max($spine_low, [[[dict get $memories $wrapper] getBBox] yMax])}]
+}
+foreach wrapper $north_row {
+  set spine_high [expr {min($spine_high, [[[dict get $memories $wrapper] getBBox] yMin])}]
+}
+set spine_range [microns $spine_low]-[microns $spine_high]
+set_io_pin_constraint -pin_names $west -region left:$spine_range
+set_io_pin_constraint -pin_names $east -region right:$spine_range
 
 # Pins take every track, because the decode channels at the ends of the
 # row carry over a hundred each.

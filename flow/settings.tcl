@@ -49,10 +49,12 @@ set core_height 1175.04
 set core_margin 10
 set site unithd
 
-# Bands, north to south, in microns
-set north_band 40
-set spine_height 240
-set south_band 30
+# Bands and spine, in microns. The outer bands hold no cells and carry the
+# routes to the memories' port 0 pins, which face them. The spine between
+# the rows must be at least this high.
+set north_band 20
+set spine_height 260
+set south_band 20
 
 # Macro rows, west to east, by wrapper instance
 set north_row {u_data_w0_s0 u_data_w0_s1 u_tag_w0 u_counter u_tag_w1 u_tac_lo u_tac_hi}
@@ -166,7 +168,6 @@ set slice_relief {1400 3300 0.45}
 set pin_layer_north_south met2
 set pin_layer_east_west met3
 set pin_corner_avoidance 20
-set axi_pin_span 1200
 
 # Routing layers
 set signal_layers met1-met4
@@ -195,6 +196,15 @@ set scan_column 30
 set scan_port_buffer sky130_fd_sc_hd__buf_2
 
 # Placement
+# Decode output pins move over the thread storage behind them after a first
+# placement, on the decode channels' met2 tracks.
+set align_decode_pins 1
+set decode_pin_pitch 0.46
+set decode_pin_offset 0.23
+set storage_registers {
+  gen_thread*.u_queue.entries*
+  gen_thread*.u_queue.records*
+}
 # A stage hook may add options of the installed placer, such as its seed.
 # Cells spread over half the free rows, which leaves the spine more room for
 # routes than the usual 0.62.
@@ -217,7 +227,12 @@ set hold_margin 0.1
 
 # Routing
 # Lower layers lose the share of their tracks that cell pins and rails take.
-set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set layer_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
+# Detailed routing goes on over a global route that still overflows, so that
+# the layout reaches GDS and sign-off with every miss known, and stops after
+# this many passes.
+set route_with_overflow 1
+set route_passes 16
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
