@@ -447,6 +447,8 @@ module cieza_ifu
     .dec_thread        (dec_thread),
     .dec_slot0         (dec_slot0),
     .dec_slot1         (dec_slot1),
+    .dec_alt0          (dec_alt0),
+    .dec_alt1          (dec_alt1),
     .dec_br_valid      (dec_br_valid),
     .dec_br_pos        (dec_br_pos),
     .dec_record        (dec_record)
@@ -455,14 +457,12 @@ module cieza_ifu
   // decode port fields
   assign dec_instr0 = dec_slot0.instr;
   assign dec_pc0 = dec_slot0.pc;
-  assign dec_alt0 = alternate_address(dec_slot0.instr, dec_slot0.pc);
   assign dec_hist0 = dec_slot0.hist;
   assign dec_ras0 = dec_slot0.ras;
   assign dec_cidx0 = counter_index(dec_slot0.pc, dec_slot0.hist);
   assign dec_hit0 = dec_slot0.hit;
   assign dec_instr1 = dec_slot1.instr;
   assign dec_pc1 = dec_slot1.pc;
-  assign dec_alt1 = alternate_address(dec_slot1.instr, dec_slot1.pc);
   assign dec_hist1 = dec_slot1.hist;
   assign dec_ras1 = dec_slot1.ras;
   assign dec_cidx1 = counter_index(dec_slot1.pc, dec_slot1.hist);

@@ -47,7 +47,7 @@ package ifu_pkg;
   // Queue entries and records keep only what cannot be rebuilt. An entry's
   // alternate address follows from its instruction and pc, and every counter
   // index is the pc's low byte with the history, so both are formed at the
-  // decode port.
+  // decode output stage.
   typedef struct packed {
     logic [31:0] instr;
     logic [PC_W-1:0] pc;
