@@ -76,7 +76,9 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   {*}$cts_args
 
 # Leaves: nets of tree buffers that reach the root through buffers alone,
-# not through a clock gate, and that clock registers
+# not through a clock gate, and that clock flops. A net that feeds clock
+# gates sits a gate and its tree earlier, which would clock the memory about
+# a nanosecond ahead of the flops.
 proc tree_root {net} {
   set inverted 0
   while {1} {
@@ -107,7 +109,9 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm X] getNet]
   set registers 0
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] \
+      && ![string match $clock_gate_master [$master getName]]} {
       incr registers
     }
   }

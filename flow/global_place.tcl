@@ -84,7 +84,7 @@ if {$align_decode_pins} {
   }
 
   # Pins spread over each channel in their wanted order, on the edge's tracks
-  set core_top [[$block getDieArea] yMax]
+  set die_top [[$block getDieArea] yMax]
   set track_offset [expr {round($decode_pin_offset * $dbu)}]
   foreach channel $decode_channels pins $assigned {
     lassign $channel x1 y1 x2 y2
@@ -98,8 +98,8 @@ if {$align_decode_pins} {
     set x [expr {(($first + $step - $track_offset) / $pitch) * $pitch + $track_offset}]
     foreach entry $pins {
       lassign $entry wanted_x name width height
-      place_pin -pin_name $name -layer $pin_layer_north_south \
-        -location [list [expr {double($x) / $dbu}] [expr {double($core_top - $height / 2) / $dbu}]] \
+      place_pin -pin_name $name -layer $pin_layer_north_south -force_to_die_boundary \
+        -location [list [expr {double($x) / $dbu}] [expr {double($die_top) / $dbu}]] \
         -pin_size [list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
       incr x $step
     }
