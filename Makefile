@@ -26,7 +26,7 @@ COMMON := flow/settings.tcl flow/load.tcl $(SDC_INPUTS) $(MACRO_VIEWS)
 
 .DEFAULT_GOAL := all
 .PHONY: all synth outline floorplan place report scan cts global-route route final gds picture \
-	check-floorplan clean FORCE equivalence ci readme-picture
+	check-floorplan clean FORCE equivalence ci readme-picture signoff
 all: report gds picture
 
 synth: $(NETLIST)
@@ -68,8 +68,9 @@ $(eval $(call stage,11_cts,flow/cts.tcl flow/query.tcl $(LAYOUT)/10_scan_chains.
 $(eval $(call stage,12_global_route,flow/global_route.tcl $(LAYOUT)/11_cts.odb $(COMMON),global_route))
 $(eval $(call stage,13_antennas,flow/antennas.tcl $(LAYOUT)/12_global_route.odb $(COMMON),antennas))
 $(eval $(call stage,14_detail_route,flow/detail_route.tcl $(LAYOUT)/13_antennas.odb $(COMMON),detail_route))
-$(eval $(call stage,15_fill,flow/fill.tcl $(LAYOUT)/14_detail_route.odb $(COMMON),fill))
-$(eval $(call stage,final,flow/final.tcl $(LAYOUT)/15_fill.odb $(COMMON),final))
+$(eval $(call stage,15_route_repair,flow/route_repair.tcl flow/query.tcl $(LAYOUT)/14_detail_route.odb $(COMMON),route_repair))
+$(eval $(call stage,16_fill,flow/fill.tcl $(LAYOUT)/15_route_repair.odb $(COMMON),fill))
+$(eval $(call stage,final,flow/final.tcl $(LAYOUT)/16_fill.odb $(COMMON),final))
 
 floorplan: $(LAYOUT)/6_grid.odb
 place: $(LAYOUT)/9_detail_place.odb
@@ -84,15 +85,26 @@ gds: $(LAYOUT)/final.gds
 # The detailed placement stage writes its DEF and netlist beside the database
 $(LAYOUT)/9_detail_place.def: $(LAYOUT)/9_detail_place.odb ;
 $(LAYOUT)/9_detail_place.v: $(LAYOUT)/9_detail_place.odb ;
+$(LAYOUT)/final.v: $(LAYOUT)/final.odb ;
 
 # The last netlist of the flow, proved equal to the RTL
-EQ_LAST_NETLIST ?= $(LAYOUT)/9_detail_place.v
+EQ_LAST_NETLIST ?= $(LAYOUT)/final.v
 equivalence: $(EQ_LAST_NETLIST)
 	$(MAKE) $(EQ_DIR)/equivalent EQ_NETLIST=$(EQ_LAST_NETLIST)
 
 # Landing checks, the README's test command
 ci:
 	scripts/ci.sh
+
+# The block from this checkout to GDS, then the sign-off command and the
+# project's own checks. Both run whatever the other says, and either failing
+# fails the target.
+SIGNOFF_OUT ?= build/signoff/full
+signoff: gds
+	@status=0; \
+	$(MAKE) checks || status=1; \
+	signoff run signoff/cieza_ifu.toml --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 include scripts/checks/checks.mk
 

@@ -1,6 +1,6 @@
 # Filler cells in every gap of the rows
-set previous_stage 14_detail_route
-set stage 15_fill
+set previous_stage 15_route_repair
+set stage 16_fill
 source flow/load.tcl
 
 filler_placement $fill_cells

@@ -1,5 +1,5 @@
 # Final database and DEF, routed timing at both corners
-set previous_stage 15_fill
+set previous_stage 16_fill
 set stage final
 set corners {slow fast}
 set clock_tree_built 1
@@ -10,6 +10,7 @@ source flow/query.tcl
 # router's patches.
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
+write_verilog $layout_dir/final.v
 
 file mkdir $report_dir
 extract_parasitics -for_timing -ext_model_file $rcx_file

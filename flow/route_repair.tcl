@@ -1,0 +1,59 @@
+# Repair on the extracted routes, and a route of what changed
+set previous_stage 14_detail_route
+set stage 15_route_repair
+set corners {slow fast}
+set clock_tree_built 1
+source flow/load.tcl
+source flow/query.tcl
+
+# Every net's pins and their places, to find what the repair touches
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+extract_parasitics -ext_model_file $rcx_file
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+set before [net_pins $block]
+
+# Slew, load and setup on the routes' own parasitics, then hold at both corners
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+release_strays $block
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set after [net_pins $block]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "$rerouted nets changed by the repair"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt -allow_congestion
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_passes
+check_antennas -report_file $report_dir/antennas.rpt
+
+write_db $layout_dir/$stage.odb
