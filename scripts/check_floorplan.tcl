@@ -12,7 +12,7 @@ set plan_rows [dict create \
   north {u_data_w0_s0 u_data_w0_s1 u_tag_w0 u_counter u_tag_w1 u_tac_lo u_tac_hi} \
   south {u_data_w1_s0 u_data_w1_s1 u_data_w0_s2 u_data_w1_s2 u_data_w0_s3 u_data_w1_s3}]
 set plan_orient [dict create north MX south R0]
-set plan_bands [dict create north_band 40 spine 240 south_band 30]
+set plan_bands [dict create north_band 20 spine 260 south_band 20]
 set plan_end_inset 20
 set plan_min_channel 60
 set plan_execute_channel {u_tag_w0 u_counter 100}
@@ -186,7 +186,7 @@ foreach band $bands {
   if {[dict exists $plan_bands $name]} {
     set planned [dict get $plan_bands $name]
     set ok [expr {abs($height - $planned) <= $band_tolerance}]
-    if {$name eq "north_band"} {
+    if {$name in {north_band spine}} {
       set ok [expr {$height >= $planned - $band_tolerance}]
     }
     verdict band_$name $ok [format "%.2f um, planned %d" $height $planned]

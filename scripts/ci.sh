@@ -33,7 +33,7 @@ verdict() {
 
 step function verdict --only lock,design,bench,coverage,mutants --out "$out/function"
 step synthesis make synth
-step placement make place report
+step layout make gds report
 # The floorplan check passes here when each item that it fails stands in
 # signoff/pending as floorplan.ITEM, with its figure.
 floorplan() {
@@ -55,6 +55,10 @@ floorplan() {
 }
 step floorplan floorplan
 step early verdict --early build/layout/9_detail_place.def --out "$out/early"
+# The routed layout: unconstrained endpoints, constraints that match nothing,
+# illegal macros, unconnected supplies, unrouted nets, router violations and
+# negative slack fail here unless signoff/pending lists them.
+step routed verdict --only sdc,constrained,macros,grid,routing,slack --out "$out/routed"
 step equivalence make equivalence
 
 echo "ci: $passed passed, $failed failed"
