@@ -19,20 +19,22 @@ memories = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x25
             "sky130_sram_1kbyte_1rw1r_8x1024_8"]
 
 # Layer map and reader settings from the platform's technology. LEF paths are
-# given in full, because the technology's own count from the DEF's folder.
+# given in full, because the reader counts relative ones from the DEF's folder.
 technology = db.Technology()
 technology.load(os.path.join(platform, "sky130hd.lyt"))
 options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = [os.path.join(platform, "lef", "sky130_fd_sc_hd.tlef"),
                     os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef")] \
-    + [os.path.join(args.kit_dir, name + ".lef") for name in memories]
+    + [os.path.abspath(os.path.join(args.kit_dir, name + ".lef")) for name in memories]
 config.read_lef_with_def = False
 config.macro_layout_files = [os.path.join(platform, "gds", "sky130_fd_sc_hd.gds")] \
     + [os.path.join(pdk_root, "sky130A", "libs.ref", "sky130_sram_macros", "gds", name + ".gds")
        for name in memories]
 # Every cell and memory takes its own layout, never the LEF abstract
 config.macro_resolution_mode = 2
+# The options hand out a copy of their configuration, so it goes back in.
+options.lefdef_config = config
 
 layout = db.Layout()
 layout.read(args.def_file, options)
