@@ -26,10 +26,13 @@ COMMON := flow/settings.tcl flow/load.tcl $(SDC_INPUTS) $(MACRO_VIEWS)
 
 .DEFAULT_GOAL := all
 .PHONY: all synth outline floorplan place report scan cts global-route route final gds picture \
-	check-floorplan clean FORCE equivalence ci readme-picture signoff
+	check-floorplan clean FORCE equivalence ci readme-picture signoff kit
 all: report gds picture
 
 synth: $(NETLIST)
+
+# Run-time copies of the memory views, which synthesis, layout and sign-off read
+kit: $(KIT_VIEWS)
 
 # Core and die from the synthesized cell area and the memory rows
 outline: $(NETLIST) flow/settings.tcl flow/query.tcl | $(LOGS)

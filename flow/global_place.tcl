@@ -10,7 +10,9 @@ global_placement -timing_driven -density $place_density {*}$global_placement_arg
 # lies along the spine. Each decode output pin then moves to the decode
 # channel nearest the storage behind its register, keeping that order within
 # the channel, and the cells are placed again against the moved pins, so that
-# the read buses cross the spine's height rather than run its length.
+# the read buses cross the spine's height rather than run its length. The
+# input dec_ready moves with them, at its own place, so that no pin lands on
+# it.
 if {$align_decode_pins} {
   source flow/query.tcl
   set memories [memory_instances $block $macro_inner_name]
@@ -27,7 +29,7 @@ if {$align_decode_pins} {
   set wanted {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {![string match dec_* $name] || [$bterm getIoType] ne "OUTPUT"} {
+    if {![string match dec_* $name]} {
       continue
     }
     set xs {}

@@ -31,6 +31,8 @@ verdict() {
   signoff run signoff/cieza_ifu.toml "$@"
 }
 
+# The sign-off configuration names the run-time copies of the memory views.
+step kit make kit
 step function verdict --only lock,design,bench,coverage,mutants --out "$out/function"
 step synthesis make synth
 step layout make gds report

@@ -11,14 +11,19 @@ synth = "build/synth/cieza_ifu.v"
 def = "$layout_def"
 gds = "$layout_gds"
 
+# The layout's copies of the memory abstracts, which give each input pin a gate
+# area, so that the antenna check sees the nets into the memories.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[mode]]
 name = "func"
