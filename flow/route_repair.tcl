@@ -29,10 +29,11 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 set before [net_pins $block]
 
-# Slew, load and setup on the routes' own parasitics, then hold at both corners
+# Slew, load and hold on the routes' own parasitics. Setup repair stays at
+# global routing: here it resized 26,366 cells, and the 13,683 nets routed
+# again left setup 0.7 ns worse and 515 antenna faults.
 global_route -start_incremental
 repair_design
-repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 release_strays $block
 detailed_placement
@@ -54,6 +55,12 @@ dict for {name pins} $after {
 puts "$rerouted nets changed by the repair"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt -allow_congestion
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_passes
-check_antennas -report_file $report_dir/antennas.rpt
+
+# Antennas that the new routes break get diodes and one more route
+if {[check_antennas -report_file $report_dir/antennas.rpt] > 0} {
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_passes
+  check_antennas -report_file $report_dir/antennas.rpt
+}
 
 write_db $layout_dir/$stage.odb
