@@ -149,12 +149,14 @@ $(LAYOUT)/cieza_ifu.png: $(STAMPS)/picture.sha
 
 picture: $(LAYOUT)/cieza_ifu.png
 
-# The README's picture, drawn from the placed layout and committed
-readme-picture: $(LAYOUT)/9_detail_place.def
+# The README's pictures, drawn from the routed layout and the global route's
+# congestion report, and committed
+readme-picture: $(LAYOUT)/final.def $(LAYOUT)/reports/congestion.png
 	@test -n "$(PICTURE_TOOL)" || { echo "PICTURE_TOOL is not set"; exit 1; }
-	LAYOUT_DEF=$(LAYOUT)/9_detail_place.def PICTURE_WIDTH=800 PICTURE_FILE=doc/images/placed_layout.png \
+	LAYOUT_DEF=$(LAYOUT)/final.def PICTURE_WIDTH=800 PICTURE_FILE=doc/images/routed_layout.png \
 		QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit scripts/picture.tcl > $(LOGS)/readme_picture.log 2>&1 \
 		|| { tail -n 30 $(LOGS)/readme_picture.log; exit 1; }
+	cp $(LAYOUT)/reports/congestion.png doc/images/congestion_map.png
 
 check-floorplan: $(LAYOUT)/9_detail_place.odb
 	@test -n "$(LAYOUT_TOOL)" || { echo "LAYOUT_TOOL is not set"; exit 1; }
