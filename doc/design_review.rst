@@ -300,7 +300,9 @@ fixed in the documents and the RTL as the fix column says.
 Findings from the layout
 ------------------------
 
-These came out of the placement and routing runs and are open.
+These came out of the placement and routing runs. L1 and L3 change the plan
+and were reviewed against the requirements and the plan as its other rows
+were.
 
 .. list-table::
    :header-rows: 1
@@ -312,16 +314,21 @@ These came out of the placement and routing runs and are open.
      - Fix
      - Covered by
    * - L1
-     - With the macros fixing the outline, the spine's long horizontal nets
-       (queue write data and read selects, decode reads, address trunks)
-       need more met1 and met3 tracks than the 240 um spine holds. Global
-       routing overflowed by 129,000 to 222,000 tracks in the unsliced
-       placements and by 0.7 to 1.6 million in the bit-sliced ones.
+     - With the macros fixing the outline, the spine's horizontal wire (4.58 m
+       of half-perimeter on one placement) matched all the horizontal tracks
+       that its 240 to 305 um of height hold. Global routing overflowed by
+       129,000 to 282,000 tracks, and logic in the 40 um and 30 um bands had
+       only their own few tracks.
      - serious
-     - None yet. Cutting area did not help, and neither did bit slices,
-       with or without local copies of the read selects, because they crowd
-       the fetch logic out of the spine. Open.
-     - run record *Routability*, global-route congestion map
+     - Alternate addresses and counter indexes are rebuilt at the decode port
+       instead of stored (71-bit entries instead of 113), the queue heads use
+       binary indexes, the bands hold no cells and carry only the port 0
+       routes, and the decode pins move over the storage that feeds them.
+       Global routing then overflowed by about 10,800 tracks at the stock
+       layer adjustments, and detailed routing finished. The reduced entry
+       changes nothing at the ports.
+     - run record *Route closure*; every bench run compares ``dec_alt`` and
+       ``dec_cidx`` with the reference model
    * - L2
      - ECO 2's path leaves the ``ex_`` inputs at 5.2 ns, and the final F0
        mux (0.77 ns) and the trunk to the farthest address pin (3.09 ns) use
@@ -330,3 +337,13 @@ These came out of the placement and routing runs and are open.
      - None yet. The trunk needs stronger repeaters or a second mux closer to
        the far macros before ECO 2.
      - run record *Placed timing*, fetch-to-address report
+   * - L3
+     - The clock reached the registers 5 to 8 ns after the port at the slow
+       corner. Clock gates and memories sat on leaves about 1 ns earlier than
+       the flops, and the worst routed paths lost up to 0.8 ns to skew, which
+       left setup at -2.06 ns after routing.
+     - serious
+     - The memories join leaves that clock flops, and the tree is built on
+       the port nets alone with each gate copy driving its 200 um of flops.
+       Setup after routing is still negative, so this stays open.
+     - run record *Route closure*, ``make check-clocks``

@@ -35,12 +35,17 @@ Edges and pins
      - ``axi_clk``, ``axi_rst_n``, ``scan_out[7:0]``
      - 10
 
-The 94 ``ex_`` pins are grouped above the block's execute channel, near
-x = 2,027 to 2,127 um from the west edge, because they feed the fetch address
-mux directly below. The 347 ``dec_`` pins are spread along the rest of the
-north edge above the logic that drives them. Decode and execute should place
-their own registers for these ports close to the block's north edge, because
-the port budgets below assume short chip-level wires.
+The memory rows stand about 20 um inside the north and south edges, so pins
+sit only over the channels between the memories. The 94 ``ex_`` pins are
+grouped above the block's execute channel, near x = 2,041 to 2,141 um from
+the west edge, because they feed the fetch address mux directly below. The
+347 ``dec_`` pins share the other five north channels, each pin over the
+channel nearest the queue storage behind it, so their order follows the
+placement and is given by the abstract. The 125 ``m_axi_`` pins stand over
+the south channel nearest the middle of the edge, and the west and east pins
+are level with the spine. Decode and execute should place their own registers
+for these ports close to the block's north edge, because the port budgets
+below assume short chip-level wires.
 
 Clocks and port timing
 ----------------------
@@ -98,8 +103,8 @@ Power
 The block has one supply and one ground, which feed the cells and the 13
 memories alike. Its grid runs met4 straps north to south and met5 straps east
 to west, and the straps end at the block edge: met5 on the west and east
-edges, met4 on the north and south edges where the bands and channels reach
-them. The chip's grid must connect to each strap end, because the block has no
+edges, met4 on the north and south edges where the channels and the 20 um
+bands beside the memory rows reach them. The chip's grid must connect to each strap end, because the block has no
 ring of its own.
 
 The static IR-drop limit is 3% of the supply per rail, at a cell, counting

@@ -27,15 +27,14 @@ Modules
      - F1 capture beside the macros, F2 tag compare, way select, miss and
        victim, LRU bits
    * - ``ifu_predecode``
-     - F2: opcode decode per slot, TAC compare, alternate addresses, counter
-       index
+     - F2: opcode decode per slot, TAC compare, counter index
    * - ``ifu_fold``
      - F3: counter select, fold decision, next address, branch record
    * - ``ifu_ras``
      - one thread's 16-entry return stack, a clock gate per entry
    * - ``ifu_queue``
      - one thread's 16-entry instruction queue and 4-entry record queue,
-       with a clock gate per entry
+       with a clock gate per entry and binary head indexes
    * - ``ifu_decode_out``
      - decode output register and its thread arbiter
    * - ``ifu_refill``

@@ -221,13 +221,13 @@ The per-thread storage is the bulk of the logic that scales with
      - Clock gates
    * - instruction queue
      - 16
-     - 113
-     - 1,808
+     - 71
+     - 1,136
      - one per entry
    * - record queue
      - 4
-     - 112 and a 5-bit position
-     - 468
+     - 100 and a 5-bit position
+     - 420
      - one per record
    * - return stack
      - 16
@@ -235,7 +235,13 @@ The per-thread storage is the bulk of the logic that scales with
      - 480
      - one per entry
 
-That is 2,756 bits per thread, or 16,536 bits for six threads. Every entry of
+That is 2,036 bits per thread, or 12,216 bits for six threads. An entry
+keeps its instruction, pc, history, return-stack pointer and hit bit. Its
+alternate address is a function of the instruction and the pc, and every
+counter index is the pc's low byte with the history, so both are formed at
+the decode port from the output registers and are not stored. The first
+layout stored them too (113 and 112 bits), and the spine could not route the
+wider buses (run record *Routability*). Every entry of
 a thread's queues and return stack sits behind its own clock gate, which
 opens only in a cycle that writes that entry, so each thread has 20 queue
 gates and 16 stack gates, 216 in all. The storage flops then need no enable:
@@ -458,64 +464,82 @@ logic, which at 54% needs 1.81 mm2 of such area and a core of about
 5.53 mm2, or 4,700 by 1,176 um at 4:1.
 
 The first synthesis at six threads gave 53,956 cells and 0.824 mm2 (run
-record *Thread count*). At 54% that asks for 1.53 mm2 of free area, and the
-outline script (``make outline``) finds a 4:1 core of 4,583 x 1,146 um for it.
-That core cannot hold the macros. The north row needs 4,587 um of width
-(seven macros, five 60 um channels, the 100 um execute channel and the two
-20 um end insets), and the bands need 1,173 um of height. The script
-therefore takes the smallest 4:1 core that holds both, 4,700.28 x 1,175.04 um
-(432 rows of 10,218 sites), in a die of 4,720.52 x 1,196.80 um
-(5,649,518 um2). The synthesized cells fill 45.9% of its free area, so the
-starting utilization is below 54% because the macros, not the logic, set the
-size. The outline is provisional until RTL freeze, when the script runs again
-on the frozen netlist.
+record *Thread count*). At 54% that asked for a 4:1 core of 4,583 x 1,146 um,
+which cannot hold the macros, so the outline script (``make outline``) took
+the smallest core that held the rows and the first bands, 4,700.28 x
+1,175.04 um.
+
+The RTL froze at commit ``6e4eb4c``. Later RTL changes need a reason from a
+report, a review or a failing test. The frozen netlist has 42,380 cells and
+510,563 um2 of cell area (synthesis of that commit). On it the outline script
+gives:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core at 54% starting utilization
+     - 4,322.63 x 1,080.66 um, too small for the memory rows
+   * - smallest core that holds the rows, the 20 um bands and a 260 um spine
+     - 4,657.04 x 1,164.16 um
+   * - frozen core
+     - 4,700.28 x 1,175.04 um (432 rows of 10,218 sites)
+   * - frozen die
+     - 4,720.52 x 1,196.80 um, die_area_um2 5,649,518
+   * - starting utilization in the frozen core
+     - 28.4% (510,563 um2 over 1,797,317 um2 of free area)
+
+The frozen core is 43 um wider and 11 um taller than the smallest one,
+because every routed layout of the run record *Route closure* was made in it,
+and there the spine is 264 um at its narrowest after the memories' edges move
+to their grid. The macros, not the logic, set the size, so the starting
+utilization is far below 54%.
 
 The macros are 8,246 um wide in all, nearly twice the core's width, and they
-stand in two rows. The logic fills three horizontal bands and the channels
-between the macros.
+stand in two rows. The logic fills the spine between the rows and the
+channels between the macros. Each row keeps a band of about 20 um to the
+core's long edge, which holds no cells and carries only the routes to the
+macros' port 0 pins that face it.
 
 .. list-table:: Bands, north to south
    :header-rows: 1
-   :widths: 18 12 14 56
+   :widths: 18 16 66
 
    * - Band
      - Height (um)
-     - Free area (mm2)
      - Contents
    * - north band
-     - 40
-     - 0.18
-     - ``ex_`` receive registers, TAC and counter update, configuration,
-       decode output stage
+     - 25.92
+     - routes to port 0 of the north row (refill, TAC and counter updates)
    * - north macro row
      - 446.46
-     - 0.27
-     - seven macros, channel logic
+     - seven macros, channel logic, decode and execute pins over the channels
    * - spine
-     - 240
-     - 1.04
-     - F0 select and address drivers, F1 capture, way select, predecode,
-       fold, F4 write, thread queues and return stacks
+     - 264.24 to 313.20
+     - all other logic: ``ex_`` receive, F0 select and address drivers, F1
+       capture, way select, predecode, fold, F4 write, thread queues, records
+       and return stacks, decode output stage, refill and AXI side
    * - south macro row
      - 416.54
-     - 0.19
-     - six data macros, channel logic
+     - six data macros, channel logic, AXI pins over the middle channel
    * - south band
-     - 30
-     - 0.10
-     - AXI side, crossing FIFOs, refill write drivers
+     - 21.88
+     - routes to port 0 of the south row (refill)
 
-The free areas exclude halos and end strips. The thread queues and return
-stacks alone are estimated at 0.5 to 0.7 mm2 of cells (their 16,536 scan flops
-of 26 um2 are 0.43 mm2 before the read muxes), and they take most of the spine
-and spill into the channel feet beside it. The plan was to lay them out by
-bit range across threads along the spine, so that group writes and decode
-reads cross the spine's height and only enables and pointers run its length.
-Placement guides for that layout exist in the flow (``queue_slices``) but are
-off, because each entry's write enable and read selects reach all of its 113
-bits, and the slices made the spine's wires longer (run record
-*Routability*). The floorplan check in CI measures utilization per band as
-well as over the core.
+The spine is 264.24 um high under the counter, 294.16 um under the data and
+TAC macros and 313.20 um under the tags. Its free area is about 1.3 mm2 and
+the channels add about 0.4 mm2. The first floorplan put 40 um and 30 um bands
+with logic in them and a 240 um spine between rows that stood on those bands.
+Global routing overflowed there, mostly along the spine and in the thin bands,
+whose logic had only their own few horizontal tracks (run record
+*Routability*). The thread queues, records and return stacks take about
+0.45 mm2 of cells with their read muxes. The placer lays each thread's queue
+out along the spine with the field bits side by side, and the threads one
+above the other. The decode pins then decide where each bit lies, so after a
+first placement each decode output pin moves to the decode channel nearest the
+storage behind it and the cells are placed again (``align_decode_pins``). The
+floorplan check in CI measures utilization per band as well as over the core.
 
 The registers that a resteer or stop sets in its own cycle (fetch addresses,
 queue pointers and counts, return-stack pointers, stage owner bits and the
@@ -524,7 +548,7 @@ to the final fetch-address mux and below the ``ex_`` pins. The ``ex_`` inputs
 arrive 5.2 ns into the cycle, and from there these registers are within
 reach (run record *Placed timing*).
 
-.. list-table:: Macro placement (lower-left corner before snapping to rows)
+.. list-table:: Macro placement (lower-left corner in the die, layout run at commit ``979d63d``)
    :header-rows: 1
 
    * - Instance
@@ -532,56 +556,56 @@ reach (run record *Placed timing*).
      - y (um)
      - Orientation
    * - ``u_data_w0_s0``
-     - 20.00
-     - 686.54
+     - 29.90
+     - 743.46
      - MX
    * - ``u_data_w0_s1``
-     - 783.65
-     - 686.54
+     - 795.80
+     - 743.46
      - MX
    * - ``u_tag_w0``
-     - 1,547.30
-     - 686.54
+     - 1,561.70
+     - 762.50
      - MX
    * - ``u_counter``
-     - 2,127.08
-     - 686.54
+     - 2,141.30
+     - 713.54
      - MX
    * - ``u_tag_w1``
-     - 2,662.92
-     - 686.54
+     - 2,679.04
+     - 762.50
      - MX
    * - ``u_tac_lo``
-     - 3,223.25
-     - 686.54
+     - 3,241.62
+     - 743.46
      - MX
    * - ``u_tac_hi``
-     - 3,986.90
-     - 686.54
+     - 4,007.52
+     - 743.46
      - MX
    * - ``u_data_w1_s0``
-     - 20.00
-     - 30.00
+     - 29.90
+     - 32.76
      - R0
    * - ``u_data_w1_s1``
-     - 813.38
-     - 30.00
+     - 825.70
+     - 32.76
      - R0
    * - ``u_data_w0_s2``
-     - 1,606.76
-     - 30.00
+     - 1,621.04
+     - 32.76
      - R0
    * - ``u_data_w1_s2``
-     - 2,400.14
-     - 30.00
+     - 2,416.38
+     - 32.76
      - R0
    * - ``u_data_w0_s3``
-     - 3,193.52
-     - 30.00
+     - 3,211.72
+     - 32.76
      - R0
    * - ``u_data_w1_s3``
-     - 3,986.90
-     - 30.00
+     - 4,007.52
+     - 32.76
      - R0
 
 Each macro has port 1 read data on its top edge and port 1 address spread over
@@ -589,16 +613,16 @@ the top, right and bottom edges. Port 0 data and part of its address are on
 the bottom edge, and port 0 control is on the left. Signals route on met1 to
 met4 and the macros block all four layers. Nothing crosses a macro, and each
 face needs a channel or band beside it. The north row is mirrored (MX) and the
-south row is not, which turns all port 1 faces toward the spine. The north row
-stands on the spine's north edge, and its shorter macros leave 30 um (data,
-TAC) or 49 um (tags) of extra room under the north band. Slots 0 and 1 have
+south row is not, which turns all port 1 faces toward the spine. Every
+north macro's top edge stands just below the north band, so the shorter
+macros give the spine 30 um (data, TAC) or 49 um (tags) more height than the
+counter does. Slots 0 and 1 have
 their two ways facing each other across the spine, and slots 2 and 3 have
 theirs side by side in the south row, which keeps each way select local. Tags,
 counters and TAC sit near the middle, where the hit and predict logic is. Port
-0 of the north row faces the north band, where TAC and counter updates start,
-and port 0 of the south row faces the south band, where refill data arrives.
-Refill data for the north row crosses the spine through channels, registered
-at each hop.
+0 of each row faces its band, and the TAC, counter and refill writes reach it
+from the spine through the nearest channel and along the band. Refill data
+is registered at each hop.
 
 The end macros of each row stand 20 um inside the west and east core edges,
 which leaves room to reach their side pins. After the 10 um halo only 10 um
@@ -611,11 +635,12 @@ halos) and carry the decode bus. The south row leaves 4,690 - 40 - 4,098.60 =
 551.40 um for five channels of 110.28 um. Soft blockages keep the placer from
 filling channel mouths.
 
-The final F0 mux sits at the foot of the execute channel, near x = 2,077 um.
+The final F0 mux sits at the foot of the execute channel, near x = 2,091 um.
 From there the address trunks run about 2.6 mm along the spine to the east
 end and then around an end macro to its far face, up to 3.4 mm in all. The
-spine offers about 350 met3 tracks and a share of 700 met1 tracks from east
-to west. The first global route's congestion map shows how many are used.
+spine offers 390 to 460 met3 tracks and about twice as many met1 tracks,
+less what cell pins and rails take, from east to west. The global route's
+congestion map shows how many are used.
 
 Pin sides follow the data flow: decode and execute on the north edge, AXI on
 the south edge, and clocks, resets and scan on the short edges. The ``ex_``
@@ -641,7 +666,7 @@ Size and the choice of THREADS
 ------------------------------
 
 ``THREADS`` sets the size. The common logic (cache control, predictor,
-refill, AXI side) is fixed, and each thread adds its fetch state, its 2,756
+refill, AXI side) is fixed, and each thread adds its fetch state, its 2,036
 bits of queue and stack storage, their read muxes and a wider arbiter. We
 estimate that each thread is near a fifth of the logic at four threads, so
 two threads take about 40% off.

@@ -1,0 +1,138 @@
+Route closure
+=============
+
+The first layouts never got past global routing (run record *Routability*).
+This round found the causes by reading where the wires go, changed the RTL and
+the floorplan, and took the block through detailed routing to GDS.
+
+Every figure below is the router's total congestion over met1 to met4 after
+the clock tree, summed over its layers, with the flow's layer adjustments
+(0.45, 0.35, 0.1, 0.1) unless a row says "stock" (0.2, 0.2, 0.1, 0.1). Each
+layout was placed from scratch, so rows differ in placement as well as in the
+change named.
+
+Where the wires went
+--------------------
+
+On the placement of run H, nets whose pins straddle a vertical cut through
+the spine were counted (analysis scripts outside the project, on
+``9_detail_place.odb``). About 1,160 nets crossed the cut at x = 1,800 um and
+520 at x = 4,100 um, against roughly 900 horizontal tracks in 305 um of free
+height. On layout f6q below, the horizontal half-perimeter wire of the block
+was 4.58 m, about as much as the horizontal tracks of the whole spine hold,
+so no placement could have routed it. The largest groups were:
+
+* queue read data on its way to the decode output registers (about 170 nets
+  at each cut near the middle), with the registers and the decode pins placed
+  away from the storage bits that feed them;
+* the entries' gated clocks and write enables (120 nets across every cut);
+* the write data from F4 and the alternate addresses, 30 bits an entry, in
+  every queue, record, F3 and F4 register;
+* logic in the 40 um and 30 um bands, which had only the bands' own few
+  horizontal tracks.
+
+Thread count was not the lever. At four and five threads, on the same flow,
+global routing still overflowed by 188,129 and 172,693 tracks.
+
+Changes and their effect
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Overflow (tracks)
+     - met1 / met3 use (%)
+   * - run H (before)
+     - commit ``3e3f59f``
+     - 222,122
+     - 115.3 / 90.8
+   * - x_slew
+     - design slew limit 1.5 ns instead of 0.5 ns (placement repair +10% of
+       area instead of +34%)
+     - 230,540
+     - 118.3 / 92.3
+   * - x1
+     - binary head indexes, counter index not stored
+     - 282,125
+     - 118.2 / 93.5
+   * - f6q
+     - x1 with the rows flush at the core's long edges, no bands
+     - 142,781
+     - 96.6 / 80.9
+   * - f7
+     - f6q with the storage kept out of the spine's middle by a region during
+       global placement; the storage packed at the region's edges
+     - 1,874,299
+     - 467.8 / 160.7
+   * - f8
+     - f6q with the decode pins ordered by field, instructions west
+     - 172,921
+     - 105.2 / 81.7
+   * - f9
+     - f6q with the decode pins moved over their storage after a first
+       placement
+     - 148,700
+     - 100.8 / 83.3
+   * - f10
+     - f6q with the alternate address not stored (commit ``7fe80dc``)
+     - 89,789
+     - 83.8 / 69.9
+   * - f10b
+     - f10 with the decode pins moved over their storage
+     - 49,222
+     - 74.1 / 66.5
+   * - f10b, stock
+     - the same database, stock adjustments
+     - 10,491
+     - 52.9 / 62.3
+   * - f11
+     - f10b with 20 um bands that hold no cells, for the port 0 pins
+     - 62,734
+     - 81.9 / 71.0
+   * - f11, stock
+     - the same database, stock adjustments
+     - 11,904
+     - 59.1 / 65.6
+
+The flush rows of f6q left the macros' port 0 pins (met4, on the faces
+toward the core's long edges) with 3 to 7 um to the edge, where the congestion
+map showed overflow along every north macro. The bands of f11 give them 20 um
+again and cost about 8% of the spine's height, which the overflow shows. The
+flow (commit ``979d63d``) takes f11's floorplan with the stock adjustments.
+
+Detailed routing
+----------------
+
+A trial on f6q at the stock adjustments (74,978 tracks over) started
+detailed routing with 263,097 violations and still had 129,261 after four
+passes, so it was stopped. The layout of commit ``979d63d`` overflowed by
+10,822 tracks (met1 58.9%, met3 64.6%). Detailed routing began with 21,698
+violations, had 476 after one pass, and ended its 16 passes with 736. Of
+those, 732 were off-grid pin shapes on met2: the decode pins moved after the
+first placement reached 3 nm past the die edge. The flow now places them
+against the die boundary. The other four were three shorts and a cut short
+near the decode pins.
+
+Excerpt of ``14_detail_route.log``::
+
+  Completing 100% with 21698 violations.
+  Completing 100% with 476 violations.
+  [WARNING DRT-9976] 2 start(s) in a row left 736 violations or more, and the router rests.
+
+Timing
+------
+
+Final slow-corner setup slack of that layout is -2.057 ns (TNS -460 ns),
+hold +0.095 ns. The clock reaches the registers 5 to 8 ns after the port at
+the slow corner with wire delays, so skew between branches costs up to
+0.8 ns on the worst paths, and the memories and clock gates sat on early
+leaves about 1 ns ahead of the flops. The memories now join leaves that clock
+flops. The tree is now built on the port nets alone, and each clock-gate copy
+drives the flops of its 200 um stretch: 718 clock buffers in place of 7,175,
+with a 0.12 ns lead of the earliest memory pin over the register mean
+(``scripts/checks/clock_report.tcl``, slow corner, without wire delays).
+
+Not checked here: the sign-off command's own figures, which its run record
+gives, and timing of the layouts that were not routed.
