@@ -240,7 +240,10 @@ set route_passes 16
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-set rcx_file $platform_dir/rcx_patterns.rules
+# Extraction takes the kit's worst-case rules, as sign-off does at the slow
+# corner. With the platform's own rules the repair after routing found 2 slew
+# misses where sign-off found 204.
+set rcx_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # Reports
 set report_dir $layout_dir/reports

@@ -312,28 +312,22 @@ module ifu_decode_out
   end
 
   // Data registers load only the parts that are offered, so storage that was
-  // never written cannot reach the port. The alternate addresses are added
-  // ahead of the registers, because after them the adder and the wires to
-  // the pins did not fit the output budget.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dec_slot0 <= '0;
-      dec_slot1 <= '0;
-      dec_alt0 <= '0;
-      dec_alt1 <= '0;
-      dec_record <= '0;
-    end else begin
-      if (load && pick_slots != 2'd0) begin
-        dec_slot0 <= pick_slot0;
-        dec_alt0 <= alternate_address(pick_slot0.instr, pick_slot0.pc);
-      end
-      if (load && pick_slots == 2'd2) begin
-        dec_slot1 <= pick_slot1;
-        dec_alt1 <= alternate_address(pick_slot1.instr, pick_slot1.pc);
-      end
-      if (load && pick_record) begin
-        dec_record <= pick_record_data;
-      end
+  // never written cannot reach the port. They have no reset, because the
+  // port defines them only while their valid is high, and the reset tree to
+  // their 302 flops across the strip missed recovery by 1 ns. The alternate
+  // addresses are added ahead of the registers, because after them the adder
+  // and the wires to the pins did not fit the output budget.
+  always_ff @(posedge clk) begin
+    if (load && pick_slots != 2'd0) begin
+      dec_slot0 <= pick_slot0;
+      dec_alt0 <= alternate_address(pick_slot0.instr, pick_slot0.pc);
+    end
+    if (load && pick_slots == 2'd2) begin
+      dec_slot1 <= pick_slot1;
+      dec_alt1 <= alternate_address(pick_slot1.instr, pick_slot1.pc);
+    end
+    if (load && pick_record) begin
+      dec_record <= pick_record_data;
     end
   end
 
