@@ -141,10 +141,22 @@ foreach {iterm root} $memory_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect [lindex $best 1]
-  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [[lindex $best 1] getName] [expr {double($best_distance) / $dbu}]]
+  # A buffer beside the pin drives the memory's clock input, whose load
+  # and the wire from the leaf would otherwise slow the leaf's edge.
+  set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] ${name}_buffer]
+  [$buffer findITerm A] connect [lindex $best 1]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on %s through %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [[lindex $best 1] getName] [$buffer getName] \
+    [expr {double($best_distance) / $dbu}]]
 }
+global_connect
 
 # Port delays now count from the tree's mean arrival
 set ::clock_tree_built 1

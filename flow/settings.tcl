@@ -214,19 +214,21 @@ set tie_separation 5
 set tie_pins {sky130_fd_sc_hd__conb_1/LO sky130_fd_sc_hd__conb_1/HI}
 
 # Clock tree
-# Each memory's clock pins join the nearest leaf of the register tree.
-# The tree is built on the clock ports' nets alone. Each gate copy drives the
-# few flops of its 200 um stretch directly, because a tree below every copy
-# gave one buffer for each two or three flops of a queue entry (7,175 clock
-# buffers against 718).
+# Each memory's clock pins join the nearest leaf of the register tree through
+# a buffer of their own. The tree reaches through the clock gates, whose
+# copies each serve 200 um of their flops. A tree built on the port nets
+# alone, with each copy driving its flops directly, left 7,755 clock pins
+# slower than 0.27 ns at the slow corner, and sign-off's typical-corner limit
+# is 150 ps.
 set memory_clock_pins {clk0 clk1}
+set memory_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_*
 set gate_copy_span 200
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_cluster_size 30
-set cts_cluster_diameter 150
-set cts_args [list -clk_nets {clk axi_clk}]
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+set cts_args {}
 set hold_margin 0.1
 
 # Routing
