@@ -469,9 +469,9 @@ which cannot hold the macros, so the outline script (``make outline``) took
 the smallest core that held the rows and the first bands, 4,700.28 x
 1,175.04 um.
 
-The RTL froze at commit ``6e4eb4c``. Later RTL changes need a reason from a
-report, a review or a failing test. The frozen netlist has 42,380 cells and
-510,563 um2 of cell area (synthesis of that commit). On it the outline script
+The RTL froze at commit ``3ddce34``. Later RTL changes need a reason from a
+report, a review or a failing test. The frozen netlist has 41,817 cells and
+507,601 um2 of cell area (synthesis of that commit). On it the outline script
 gives:
 
 .. list-table:: Outline at RTL freeze
@@ -480,7 +480,7 @@ gives:
    * - Figure
      - Value
    * - core at 54% starting utilization
-     - 4,322.63 x 1,080.66 um, too small for the memory rows
+     - 4,320.09 x 1,080.02 um, too small for the memory rows
    * - smallest core that holds the rows, the 20 um bands and a 260 um spine
      - 4,657.04 x 1,164.16 um
    * - frozen core
@@ -488,7 +488,7 @@ gives:
    * - frozen die
      - 4,720.52 x 1,196.80 um, die_area_um2 5,649,518
    * - starting utilization in the frozen core
-     - 28.4% (510,563 um2 over 1,797,317 um2 of free area)
+     - 28.2% (507,601 um2 over 1,797,318 um2 of free area)
 
 The frozen core is 43 um wider and 11 um taller than the smallest one,
 because every routed layout of the run record *Route closure* was made in it,
