@@ -20,6 +20,9 @@ set clock_tree_built 1
 source flow/load.tcl
 source flow/query.tcl
 
+# Wire delays of the placed clock nets count, as the routes will add them
+estimate_parasitics -placement
+
 set failures {}
 set memory_pins [dict create]
 dict for {wrapper inst} [memory_instances $block $macro_inner_name] {
