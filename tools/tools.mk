@@ -65,8 +65,10 @@ SIM_TWO_STATE_RUN_FLAGS := +verilator+rand+reset+2
 # equivalence
 # The check runs in the real folder behind the build link, with its inputs one folder
 # below. Scan outputs are taken off both sides and scan_en is held low, so that the
-# stitched chains compare as functional logic. The layout copies each clock gate for
-# every stretch of its flops, and the check lets paired registers take those copies.
+# stitched chains compare as functional logic. Registers are paired by name, one to
+# one, since synthesis keeps each RTL register's own flop. The layout copies each clock
+# gate for every stretch of its flops, and the check lets paired registers take those
+# copies.
 EQ_DIR ?= build/eqcheck
 EQ_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
 EQ_HINTS ?= $(SYNTH_DIR)/stages
@@ -101,6 +103,7 @@ $(EQ_DIR)/equivalent: $(EQ_NETLIST) $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_RTL)
 	  echo "clock: [$(subst ' ','$(comma) ',$(foreach clock,$(EQ_CLOCKS),'$(clock)'))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "registers: paired"; \
 	  echo "cloned_gates: allow"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(EQ_JOBS)"; \
