@@ -343,7 +343,8 @@ were.
        the flops, and the worst routed paths lost up to 0.8 ns to skew, which
        left setup at -2.06 ns after routing.
      - serious
-     - The memories join leaves that clock flops, and the tree is built on
-       the port nets alone with each gate copy driving its 200 um of flops.
-       Setup after routing is still negative, so this stays open.
+     - The memories join leaves that clock flops through buffers of their
+       own, and the gate copies serve 200 um each. A tree on the port nets
+       alone was shallower but left 9,245 clock pins slower than the 150 ps
+       limit. Setup after routing is still -1.35 ns, so this stays open.
      - run record *Route closure*, ``make check-clocks``

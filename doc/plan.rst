@@ -278,13 +278,16 @@ Clocks
      - 0.05 ns
 
 The setup uncertainty is 3% of the period. ``axi_clk`` is asynchronous to
-``clk`` and clocks only the AXI side in the south band. Its tree is small
-and starts at the east edge. ``clk`` enters at the west edge and is carried
-along the spine to the middle of the strip before the tree fans out, so that
-macros and flops at both ends see similar latency. Both ports of a macro take
-their clock from the same leaf. The block's insertion delay is part of its
-timing model, and the clock tree settings bound the skew that the tree may
-spend.
+``clk`` and clocks only the AXI side by the middle south channel. Its tree
+is small and starts at the east edge. ``clk`` enters at the west edge, and
+the tree builder balances every flop behind it, through the clock gates,
+whose copies each serve 200 um of their flops. Each memory clock pin joins
+the nearest leaf that clocks flops through a buffer of its own, so the
+memories are clocked with the flops and not ahead of them. On the layout of
+commit ``4cca8a0`` the registers see ``clk`` 5.47 ns after the port at the
+slow corner (0.57 ns of skew) and ``axi_clk`` 3.68 ns after its port, with
+placed wires (clock report). The block's insertion delay is part of its
+timing model.
 
 Resets and crossings
 --------------------

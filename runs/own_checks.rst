@@ -100,3 +100,65 @@ The earliest memory clock pin (``u_data_w0_s3.u_macro/clk0``) arrives
 The specification states no bound for memory clock pins, so the check only
 reports it. It costs the paths that end at the memories and helps those that
 start there.
+
+On the routed layout
+--------------------
+
+The checks ran again on the layout of commit ``4cca8a0`` (RTL ``3ddce34``,
+``make checks`` with the stitched and clock-tree databases of that layout),
+and the bad inputs on the stitched layout of commit ``6243a35``, where all
+five were caught.
+All good-design items passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - 8 chains, 15,426 flops (chain 7 of 323 on ``axi_clk``)
+   * - four-state reset
+     - no control output unknown after either reset
+   * - design targets
+     - all items, 216 gates, 15,426 scan flops
+   * - floorplan check
+     - all 45 items, core utilization 44.3% of the rows after placement
+
+The clock report counts the placed clock wires since commit ``929ad50``; before
+that it gave arrivals without wire delay. Slow corner, ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pins
+     - Count
+     - Mean
+     - Min
+     - Max
+     - Skew
+   * - ``axi_clk``
+     - registers
+     - 323
+     - 3.675
+     - 3.659
+     - 3.688
+     - 0.029
+   * - ``clk``
+     - registers
+     - 15,103
+     - 5.473
+     - 5.253
+     - 5.822
+     - 0.569
+   * - ``clk``
+     - memories
+     - 26
+     - 5.839
+     - 5.572
+     - 6.309
+     - 0.737
+
+Every memory clock pin now arrives after the register mean (by 0.099 ns for
+the earliest, ``u_data_w0_s0.u_macro/clk1``), since each joins a flop leaf
+through its own buffer.

@@ -119,3 +119,53 @@ stand beside this table.
      - 1,415,080 (placed)
      - *Routability*
 
+   * - rows flush at the edges, new RTL (f6q to f11)
+     - working trees after ``2f108ec``
+     - global route
+     - -2.0 to -4.4
+     - -500 to -2,900
+     - -0.09 to 0.00
+     - 49,222 to 1,874,299 tracks
+     - n/a
+     - n/a
+     - *Route closure*
+   * - first routed layout
+     - ``979d63d``
+     - GDS, whole sign-off run
+     - -2.057 (flow); sign-off -1.745
+     - -460 (flow)
+     - +0.095 (flow)
+     - 10,822 tracks (stock adjustments)
+     - 736 (732 off-grid pins)
+     - 511,038 (synthesis)
+     - *Route closure*, *First sign-off run*
+   * - clock tree on the port nets
+     - ``83195ad``
+     - detailed route
+     - -2.111 (global route)
+     - -323 (global route)
+     - +0.069 (global route)
+     - 8,522 tracks
+     - 1 (a pin short)
+     - n/a
+     - *Route closure*
+   * - pins against the die edge, alternate addresses registered
+     - ``92f8ef6``
+     - GDS, partial sign-off run
+     - -0.922 (flow); sign-off -0.975
+     - -115 (flow)
+     - -0.021 (flow); sign-off met
+     - 15,154 tracks
+     - 0
+     - 510,563 (synthesis)
+     - *First sign-off run*
+   * - RTL freeze, clock tree through the gates
+     - ``4cca8a0`` (RTL ``3ddce34``)
+     - GDS, whole sign-off run
+     - -1.255 (flow); sign-off -1.345
+     - -223 (flow)
+     - +0.039 (flow); sign-off +0.049
+     - 6,568 tracks
+     - 0; DRC 0, LVS clean
+     - 507,601 (synthesis), 851,283 (placed)
+     - *First sign-off run*, *Own checks*
