@@ -76,7 +76,9 @@ synthesis and the layout at full size through detailed routing to GDS, the
 floorplan check, the sign-off command's early check on the placed design, its
 sdc, constrained, macros, grid, routing and slack checks on the routed
 layout, and the equivalence check of the routed netlist. A sign-off item that
-fails passes CI only if `signoff/pending` lists it.
+fails passes CI only if `signoff/pending` lists it. At commit `75e614d` it
+passed all 8 steps in a fresh clone with an empty HOME, in 49 minutes with
+other runs beside it (22 of them in the layout).
 
     make signoff
 
