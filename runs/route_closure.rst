@@ -129,10 +129,13 @@ hold +0.095 ns. The clock reaches the registers 5 to 8 ns after the port at
 the slow corner with wire delays, so skew between branches costs up to
 0.8 ns on the worst paths, and the memories and clock gates sat on early
 leaves about 1 ns ahead of the flops. The memories now join leaves that clock
-flops. The tree is now built on the port nets alone, and each clock-gate copy
-drives the flops of its 200 um stretch: 718 clock buffers in place of 7,175,
-with a 0.12 ns lead of the earliest memory pin over the register mean
-(``scripts/checks/clock_report.tcl``, slow corner, without wire delays).
+flops. A tree built on the port nets alone, with each clock-gate copy driving
+the flops of its 200 um stretch, took 718 clock buffers in place of 7,175 and
+raised the clock-tree stage's setup slack from -1.229 to -1.147 ns on one
+placement, but it left 9,245 clock pins over sign-off's 150 ps slew limit
+(run record *First sign-off run*). The tree therefore reaches through the
+gates again, with copies every 200 um, and each memory clock pin has its own
+buffer (commit ``4cca8a0``).
 
 Not checked here: the sign-off command's own figures, which its run record
 gives, and timing of the layouts that were not routed.
