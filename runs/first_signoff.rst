@@ -119,6 +119,14 @@ sign-off report::
   PASS  drc          3 of 3 items passed
         ran 236 KLayout rules; 0 markers (the memories' insides are the kit's black boxes)
 
+A second whole run with ``--record`` on the same layout (``--out
+build/signoff/rec5``) gave the same items and ended::
+
+  SIGNOFF OPEN cieza_ifu (not signed off): 26 passed; open: slack, clocks, electrical
+
+and wrote the 16 main figures to ``runs/signoff.csv``, which the record check
+compares later runs with.
+
 Hold passes at every corner in both modes, and so do setup in ``shift``,
 the port budgets, the crossings, LVS and the router's own checker. The
 misses stand in ``signoff/pending``. Compared with the first routed layout,
