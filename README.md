@@ -15,7 +15,9 @@ sky130hd at 104 MHz, with 13 SRAM macros in a 4:1 strip.
 The picture shows the routed layout of commit `4cca8a0` (RTL frozen at
 `3ddce34`), drawn by `make readme-picture`, which also copies the global
 route's congestion map to `doc/images/congestion_map.png`. The block reaches
-GDS and has been through a whole sign-off run, and it is **not signed off**.
+GDS and has been through a whole sign-off run, which ends SIGNOFF OPEN (26
+checks pass, and every failing item stands in `signoff/pending`). It is
+**not signed off**.
 
 ## Targets and results
 
