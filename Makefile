@@ -63,17 +63,17 @@ $(eval $(call stage,3_pins,flow/pins.tcl flow/query.tcl flow/slices.tcl $(LAYOUT
 $(eval $(call stage,4_scan,flow/scan.tcl $(LAYOUT)/3_pins.odb $(COMMON),scan))
 $(eval $(call stage,5_taps,flow/taps.tcl $(LAYOUT)/4_scan.odb $(COMMON),taps))
 $(eval $(call stage,6_grid,flow/grid.tcl $(LAYOUT)/5_taps.odb $(COMMON),grid))
-$(eval $(call stage,7_global_place,flow/global_place.tcl $(LAYOUT)/6_grid.odb $(COMMON),global_place))
-$(eval $(call stage,8_repair,flow/repair.tcl $(LAYOUT)/7_global_place.odb $(COMMON),repair))
-$(eval $(call stage,9_detail_place,flow/detail_place.tcl $(LAYOUT)/8_repair.odb $(COMMON),detail_place))
+$(eval $(call stage,7_global_place,flow/global_place.tcl flow/query.tcl $(LAYOUT)/6_grid.odb $(COMMON),global_place))
+$(eval $(call stage,8_repair,flow/repair.tcl flow/htree.tcl flow/query.tcl $(LAYOUT)/7_global_place.odb $(COMMON),repair))
+$(eval $(call stage,9_detail_place,flow/detail_place.tcl flow/query.tcl $(LAYOUT)/8_repair.odb $(COMMON),detail_place))
 $(eval $(call stage,10_scan_chains,flow/scan_chains.tcl $(LAYOUT)/9_detail_place.odb $(COMMON),scan_chains))
-$(eval $(call stage,11_cts,flow/cts.tcl flow/query.tcl $(LAYOUT)/10_scan_chains.odb $(COMMON),cts))
-$(eval $(call stage,12_global_route,flow/global_route.tcl $(LAYOUT)/11_cts.odb $(COMMON),global_route))
+$(eval $(call stage,11_cts,flow/cts.tcl flow/htree.tcl flow/query.tcl $(LAYOUT)/10_scan_chains.odb $(COMMON),cts))
+$(eval $(call stage,12_global_route,flow/global_route.tcl flow/htree.tcl flow/query.tcl $(LAYOUT)/11_cts.odb $(COMMON),global_route))
 $(eval $(call stage,13_antennas,flow/antennas.tcl $(LAYOUT)/12_global_route.odb $(COMMON),antennas))
-$(eval $(call stage,14_detail_route,flow/detail_route.tcl $(LAYOUT)/13_antennas.odb $(COMMON),detail_route))
+$(eval $(call stage,14_detail_route,flow/detail_route.tcl flow/query.tcl $(LAYOUT)/13_antennas.odb $(COMMON),detail_route))
 $(eval $(call stage,15_route_repair,flow/route_repair.tcl flow/query.tcl $(LAYOUT)/14_detail_route.odb $(COMMON),route_repair))
 $(eval $(call stage,16_fill,flow/fill.tcl $(LAYOUT)/15_route_repair.odb $(COMMON),fill))
-$(eval $(call stage,final,flow/final.tcl $(LAYOUT)/16_fill.odb $(COMMON),final))
+$(eval $(call stage,final,flow/final.tcl flow/query.tcl $(LAYOUT)/16_fill.odb $(COMMON),final))
 
 floorplan: $(LAYOUT)/6_grid.odb
 place: $(LAYOUT)/9_detail_place.odb
@@ -101,17 +101,30 @@ ci:
 
 # The block from this checkout to GDS, then the sign-off command and the
 # project's own checks, and the same for each ECO revision on the base's
-# routed layout. Each step runs whatever the others say, and any failing
-# fails the target.
+# routed layout. The three sign-off runs go side by side, each in its own
+# folder, once every layout is built. Any step failing fails the target,
+# and the others still run.
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
 	$(MAKE) checks || status=1; \
-	signoff run signoff/cieza_ifu.toml --out $(SIGNOFF_OUT) || status=1; \
+	configs=signoff/cieza_ifu.toml; outs=$(SIGNOFF_OUT); \
 	for revision in eco1 eco2; do \
-		$(MAKE) $$revision-gds || { status=1; continue; }; \
-		signoff run signoff/cieza_ifu_$$revision.toml --out $(SIGNOFF_OUT)_$$revision || status=1; \
+		if $(MAKE) $$revision-gds; then \
+			configs="$$configs signoff/cieza_ifu_$$revision.toml"; outs="$$outs $(SIGNOFF_OUT)_$$revision"; \
+		else \
+			status=1; \
+		fi; \
 	done; \
+	set -- $$outs; pids=""; \
+	for config in $$configs; do \
+		mkdir -p $$1; \
+		signoff run $$config --out $$1 $(SIGNOFF_ARGS) > $$1.log 2>&1 & pids="$$pids $$!"; \
+		shift; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for out in $$outs; do echo "== $$out"; tail -n 40 $$out.log; done; \
 	exit $$status
 
 include scripts/checks/checks.mk

@@ -46,15 +46,14 @@ proc tree_buffer {block name master net x y type} {
   return $out
 }
 
-# Repeaters from {x1 y1} to {x2 y2}, first along y, then along x, no
-# further apart than span. The last one stands at the far end. Returns
-# the net that it drives.
-proc tree_wire {block name master net x1 y1 x2 y2 span type {count 0}} {
+# A run of count repeaters from {x1 y1} to {x2 y2}, first along y, then
+# along x. The first stands at the start and each drives an equal piece of
+# the run, so that a repeater never drives more than one piece. The last is
+# named name, the others name_1, name_2 and so on, or first_name for the
+# first where given. Returns the net that reaches the far end.
+proc tree_run {block name master net x1 y1 x2 y2 count type {first_name ""}} {
   set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-  if {$count == 0} {
-    set count [expr {max(1, int(ceil($length / $span)))}]
-  }
-  for {set step 1} {$step <= $count} {incr step} {
+  for {set step 0} {$step < $count} {incr step} {
     set along [expr {$length * $step / $count}]
     if {$along <= abs($y2 - $y1)} {
       set x $x1
@@ -64,24 +63,38 @@ proc tree_wire {block name master net x1 y1 x2 y2 span type {count 0}} {
       set x [expr {$x1 + ($x2 > $x1 ? $rest : -$rest)}]
       set y $y2
     }
-    set suffix [expr {$step == $count ? "" : "_$step"}]
-    set net [tree_buffer $block $name$suffix $master $net $x $y $type]
+    if {$step == $count - 1} {
+      set instance $name
+    } elseif {$step == 0 && $first_name ne ""} {
+      set instance $first_name
+    } else {
+      set instance ${name}_[expr {$step + 1}]
+    }
+    set net [tree_buffer $block $instance $master $net $x $y $type]
   }
   return $net
 }
 
-# A node of the H-tree over x1..x2 at height y, driven at its centre by
-# net. Its two halves are served by the next level, depth levels down to
-# the taps. Returns the tap nets, west to east.
+# Repeaters that a run of this length needs, at most span apart
+proc run_count {length span} {
+  return [expr {max(1, int(ceil($length / $span)))}]
+}
+
+# A node of the H-tree over x1..x2 at height y, reached by net at its
+# centre. Each half gets its own run of repeaters, starting at the node, to
+# the middle of the half, where the next level begins. A repeater thus
+# drives one branch, never both, and the node's net carries only the two
+# first repeaters' inputs. Returns the tap nets, west to east.
 proc tree_node {block name master net x1 x2 y depth span type} {
   if {$depth == 0} {
     return [list $net]
   }
   set centre [expr {($x1 + $x2) / 2.0}]
+  set count [run_count [expr {($x2 - $x1) / 4.0}] $span]
   set taps {}
   foreach {low high side} [list $x1 $centre w $centre $x2 e] {
     set middle [expr {($low + $high) / 2.0}]
-    set child [tree_wire $block $name$side $master $net $centre $y $middle $y $span $type]
+    set child [tree_run $block $name$side $master $net $centre $y $middle $y $count $type]
     lappend taps {*}[tree_node $block $name$side $master $child $low $high $y \
       [expr {$depth - 1}] $span $type]
   }
@@ -90,8 +103,8 @@ proc tree_node {block name master net x1 x2 y depth span type} {
 
 # The whole tree: a trunk from the driver at {x y} to the middle of
 # x1..x2 at height y_tree, then the H-tree to tap_count taps. Every tap is
-# reached through the same number of buffers and the same wire length from
-# the middle, so the taps see the same delay.
+# reached through the same number of repeaters and the same wire length
+# from the middle, so the taps see the same delay.
 proc build_htree {block name master net origin x1 x2 y_tree tap_count span type} {
   set ::tree_nets {}
   set ::tree_insts {}
@@ -100,18 +113,22 @@ proc build_htree {block name master net origin x1 x2 y_tree tap_count span type}
     error "tap count $tap_count is not a power of two"
   }
   lassign $origin x y
-  set root [tree_buffer $block ${name}_root $master $net $x $y $type]
   set centre [expr {($x1 + $x2) / 2.0}]
 
-  # Built of inverters, every path from the port needs an even count. The
-  # levels below the trunk are the same for every tap, so the trunk takes
-  # one more stage where the count would be odd.
+  # The trunk starts with its root at the driver and has at least two
+  # repeaters. Built of inverters, every path from the port needs an even
+  # count. The levels below the trunk are the same for every tap, so the
+  # trunk takes one more repeater where the count would be odd.
   set length [expr {abs($centre - $x) + abs($y_tree - $y)}]
-  set count [expr {max(1, int(ceil($length / $span)))}]
-  if {[string match *inv* [$master getName]] && (1 + $count + $depth) % 2 == 1} {
+  set count [expr {max(2, [run_count $length $span])}]
+  set below 0
+  for {set level 1} {$level <= $depth} {incr level} {
+    incr below [run_count [expr {($x2 - $x1) / double(1 << ($level + 1))}] $span]
+  }
+  if {[string match *inv* [$master getName]] && ($count + $below) % 2 == 1} {
     incr count
   }
-  set trunk [tree_wire $block ${name}_trunk $master $root $x $y $centre $y_tree $span $type $count]
+  set trunk [tree_run $block ${name}_trunk $master $net $x $y $centre $y_tree $count $type ${name}_root]
   return [tree_node $block ${name}_ $master $trunk $x1 $x2 $y_tree $depth $span $type]
 }
 

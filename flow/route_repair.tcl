@@ -23,6 +23,26 @@ proc net_pins {block} {
   return $pins
 }
 
+# Extraction refuses a layout with shorts. Nets that the router left in a
+# violation lose their wires and are routed again first.
+set violations [route_overflow $report_dir/route_drc.rpt]
+if {$violations > 0} {
+  set channel [open $report_dir/route_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $channel]]]
+  close $channel
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $report_dir/route_repair_drc.rpt -verbose 1 -droute_end_iter $route_passes
+  puts "$violations router violations on [llength $names] nets routed again,\
+    [route_overflow $report_dir/route_repair_drc.rpt] left"
+}
+
 extract_parasitics -ext_model_file $rcx_file
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
@@ -54,12 +74,12 @@ dict for {name pins} $after {
 }
 puts "$rerouted nets changed by the repair"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt -allow_congestion
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_passes
+detailed_route -output_drc $report_dir/route_repair_drc.rpt -verbose 1 -droute_end_iter $route_passes
 
 # Antennas that the new routes break get diodes and one more route
 if {[check_antennas -report_file $report_dir/antennas.rpt] > 0} {
   repair_antennas $diode_cell -ratio_margin $antenna_margin
-  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_passes
+  detailed_route -output_drc $report_dir/route_repair_drc.rpt -verbose 1 -droute_end_iter $route_passes
   check_antennas -report_file $report_dir/antennas.rpt
 }
 

@@ -221,13 +221,16 @@ set tie_separation 5
 set tie_pins {sky130_fd_sc_hd__conb_1/LO sky130_fd_sc_hd__conb_1/HI}
 
 # Core reset
-# The core reset follows the clock's H-tree from the west port, in buffers,
-# to taps that repair then fans out over their stretch. The AXI reset takes
-# a trunk from the east port to the middle of its pins.
+# The core reset follows the clock's H-tree from the west port, in
+# inverters, an even number to every tap, to taps that repair then fans out
+# over their stretch. The AXI reset takes a trunk from the east port to the
+# middle of its pins. A buf_16 stage took up to 1.3 ns on the extracted
+# layout L14, where an inverter drives the same wire in about a third of
+# that.
 set reset_port rst_n
 set axi_reset_port axi_rst_n
 set reset_taps 16
-set reset_tree_buffer sky130_fd_sc_hd__buf_16
+set reset_tree_buffer sky130_fd_sc_hd__inv_16
 set reset_tree_span 1250
 set reset_root_inset 15
 
@@ -238,7 +241,8 @@ set reset_root_inset 15
 # drives the registers of its stretch, a copy of each clock gate whose
 # registers lie there, and the memories above and below. The tree builder
 # works only below the taps. Repeaters on the trunks stand no further apart
-# than the span.
+# than the span, and each branch of the H-tree has its own, starting at the
+# node, so that no inverter drives both halves.
 set clock_port clk
 set axi_clock_port axi_clk
 set clock_taps 16
@@ -259,16 +263,23 @@ set clock_delay_cells {
 set memory_clock_pins {clk0 clk1}
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_*
 # Clock gate copies, each for at most this many registers in a square of
-# this side (um), drive their registers directly.
+# this side (um), drive their registers directly. With 16 a copy, sign-off
+# read up to 164 ps of clock slew at tt on layout L14 against its 150 ps;
+# a sdlclkp_4 edge reaches 150 ps near 48 fF, about 12 registers and wire.
 set clock_gate_copy_master sky130_fd_sc_hd__sdlclkp_4
 set gate_copy_span 75
-set gate_copy_registers 16
+set gate_copy_registers 12
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size 20
 set cts_cluster_diameter 60
 set cts_args {}
 set hold_margin 0.1
+# Bounds of the plan's Clocks section (ns), judged at ss on extracted
+# routes: clk insertion to every register and memory clock pin, and skew
+# within each domain.
+set clock_insertion_limit 3.5
+set clock_skew_limit 0.25
 
 # Routing
 # Lower layers lose the share of their tracks that cell pins and rails take.
