@@ -3,7 +3,9 @@ source flow/settings.tcl
 set_thread_count $thread_count
 
 # A stage that sets corners times both. The memories' typical views serve
-# at each corner, since they have no other.
+# at each corner, since they have no other. The typical cells serve the
+# clock report alone, since the stages time slow and fast.
+dict set corner_libs typical [file join [file dirname $slow_lib] ${cell_prefix}tt_025C_1v80.lib]
 set memory_libs [glob -nocomplain $kit_dir/sky130_sram_*.lib]
 if {[info exists corners]} {
   define_corners {*}$corners

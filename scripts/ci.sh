@@ -56,6 +56,32 @@ floorplan() {
   [ "$missing" -eq 0 ]
 }
 step floorplan floorplan
+# The clock bounds at ss on the routed layout pass here when each bound that
+# the report misses stands in signoff/pending as clocks-bound.ITEM, with its
+# figure. The database goes by its full path, so that make takes it as the
+# layout step left it and never lays it out again.
+clock_bounds() {
+  make check-clocks-routed CHECK_ROUTED_CORNERS=slow CHECK_ROUTED_DB="$PWD/build/layout/final.odb" \
+    > "$out/clocks.full.log" 2>&1
+  local status=$?
+  cat "$out/clocks.full.log"
+  grep -q '^clock report: ss corner' "$out/clocks.full.log" || return 1
+  [ "$status" -eq 0 ] && return 0
+  local items
+  items=$(awk '/^FAIL/ {print $2}' "$out/clocks.full.log")
+  [ -n "$items" ] || return 1
+  local missing=0
+  for item in $items; do
+    if grep -q "^clocks-bound\.$item[[:space:]]" signoff/pending; then
+      echo "listed: clocks-bound.$item"
+    else
+      echo "not listed in signoff/pending: clocks-bound.$item"
+      missing=1
+    fi
+  done
+  [ "$missing" -eq 0 ]
+}
+step clocks clock_bounds
 step early verdict --early build/layout/9_detail_place.def --out "$out/early"
 # The routed layout: unconstrained endpoints, constraints that match nothing,
 # illegal macros, unconnected supplies, unrouted nets, router violations and

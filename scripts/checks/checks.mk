@@ -2,11 +2,14 @@
 CHECKS := build/checks
 CHECK_SCAN_DB ?= $(LAYOUT)/10_scan_chains.odb
 CHECK_CTS_DB ?= $(LAYOUT)/11_cts.odb
+CHECK_ROUTED_DB ?= $(LAYOUT)/final.odb
+CHECK_ROUTED_CORNERS ?= slow typical fast
 SCAN_NETLIST := $(CHECKS)/scan/cieza_ifu.v
 SCAN_ORDER := $(LAYOUT)/reports/scan_chains.txt
 EXPECT_FAILURE := tests/cases/checks/expect_failure.sh
 
-.PHONY: checks check-scan-shift check-reset check-clocks check-targets checks-bad-inputs
+.PHONY: checks check-scan-shift check-reset check-clocks check-clocks-routed check-targets \
+	checks-bad-inputs
 
 checks: check-scan-shift check-reset check-clocks check-targets
 
@@ -34,8 +37,24 @@ check-clocks: scripts/checks/clock_report.tcl $(CHECK_CTS_DB)
 		CHECK_DB=$(CHECK_CTS_DB) CHECK_CORNER=$$corner $(LAYOUT_TOOL) \
 			-exit scripts/checks/clock_report.tcl > $(CHECKS)/clocks/$$corner.log 2>&1 \
 			|| { tail -n 20 $(CHECKS)/clocks/$$corner.log; exit 1; }; \
-		grep -E '^(corner|slow|fast|clock report)' $(CHECKS)/clocks/$$corner.log; \
+		grep -E '^(corner|ss|ff|clock report)' $(CHECKS)/clocks/$$corner.log; \
 	done
+
+# Clock arrival on the extracted routes, with the clock bounds at ss. Every
+# corner runs even when one fails, so that a missed bound leaves the other
+# corners' figures.
+check-clocks-routed: scripts/checks/clock_report.tcl $(CHECK_ROUTED_DB)
+	@test -n "$(LAYOUT_TOOL)" || { echo "LAYOUT_TOOL is not set"; exit 1; }
+	@mkdir -p $(CHECKS)/clocks_routed
+	@status=0; \
+	for corner in $(CHECK_ROUTED_CORNERS); do \
+		log=$(CHECKS)/clocks_routed/$$corner.log; \
+		CHECK_DB=$(CHECK_ROUTED_DB) CHECK_CORNER=$$corner CHECK_SPEF=$(CHECKS)/clocks_routed/$$corner.spef \
+			$(LAYOUT_TOOL) -exit scripts/checks/clock_report.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(corner|ss|tt|ff|PASS|FAIL|clock report)' $$log; \
+		grep -q '^clock report:' $$log || tail -n 20 $$log; \
+	done; \
+	exit $$status
 
 # Thread count, clock gates, chains and layers on the stitched database
 check-targets: scripts/checks/design_targets.tcl flow/settings.tcl $(CHECK_SCAN_DB)
@@ -47,7 +66,7 @@ check-targets: scripts/checks/design_targets.tcl flow/settings.tcl $(CHECK_SCAN_
 		|| tail -n 20 $(CHECKS)/targets/good.log; exit $$status
 
 # Each check once more on its bad input, where it must fail
-checks-bad-inputs: $(SCAN_NETLIST) $(SIM_MODELS) $(SYNTH_RTL) $(CHECK_SCAN_DB)
+checks-bad-inputs: $(SCAN_NETLIST) $(SIM_MODELS) $(SYNTH_RTL) $(CHECK_SCAN_DB) $(CHECK_ROUTED_DB)
 	$(PYTHON_EXE) tests/cases/checks/scan_bad_netlist.py --netlist $(SCAN_NETLIST) \
 		--chains $(SCAN_ORDER) --mode cut --out $(CHECKS)/bad/cut/cieza_ifu.v
 	$(EXPECT_FAILURE) $(CHECKS)/bad/cut.log '^FAIL scan shift: 1 of 8 chains' \
@@ -66,6 +85,9 @@ checks-bad-inputs: $(SCAN_NETLIST) $(SIM_MODELS) $(SYNTH_RTL) $(CHECK_SCAN_DB)
 		--sim "$(SIM)" --models "$(SIM_MODELS)" --threads $(THREADS) --work $(CHECKS)/bad/reset
 	$(EXPECT_FAILURE) $(CHECKS)/bad/clocks.log '^FAIL clock report: clk has no tree' \
 		env CHECK_DB=$(CHECK_SCAN_DB) CHECK_CORNER=slow $(LAYOUT_TOOL) -exit scripts/checks/clock_report.tcl
+	$(EXPECT_FAILURE) $(CHECKS)/bad/clock_bounds.log '^FAIL skew_axi_clk ' \
+		env CHECK_DB=$(CHECK_ROUTED_DB) CHECK_CORNER=slow CHECK_SPEF=$(CHECKS)/bad/clock_bounds.spef \
+		CHECK_INSERTION_LIMIT=0.1 CHECK_SKEW_LIMIT=0.001 $(LAYOUT_TOOL) -exit scripts/checks/clock_report.tcl
 	CHECK_DB=$(CHECK_SCAN_DB) CHECK_BAD_DB=$(CHECKS)/bad/targets.odb $(LAYOUT_TOOL) \
 		-exit tests/cases/checks/targets_bad_db.tcl > $(CHECKS)/bad/targets_db.log 2>&1 \
 		|| { tail -n 20 $(CHECKS)/bad/targets_db.log; exit 1; }
