@@ -1,19 +1,19 @@
 --- a/tb/cieza_ifu_tb.sv
 +++ b/tb/cieza_ifu_tb.sv
-@@ -1029,10 +1029,10 @@
+@@ -1132,10 +1132,10 @@
      for (int i = 0; i < 4; i++) begin
        bench.ready_percent = 0;
        step(1 + i);
 -      bench.restart_limit[0] = 7;
-+      bench.restart_limit[0] = 6;
++      bench.restart_limit[0] = 5;
        bench.resteer(0, entry[0] + 32'h40 * i);
        step(12);
 -      require(bench.restart_limit[0] == 0, "no offer within 7 cycles of a resteer while decode stalled");
-+      require(bench.restart_limit[0] == 0, "no offer within 6 cycles of a resteer while decode stalled");
++      require(bench.restart_limit[0] == 0, "no offer within 5 cycles of a resteer while decode stalled");
        bench.ready_percent = 100;
        step(20);
      end
-@@ -1046,7 +1046,7 @@
+@@ -1149,7 +1149,7 @@
      step(1200);
      for (int i = 0; i < 6; i++) begin
        wait_beat(400);
@@ -22,7 +22,7 @@
        bench.resteer(0, entry[0]);
        step(30 + 7 * i);
      end
-@@ -1095,6 +1095,192 @@
+@@ -1198,6 +1198,250 @@
      step(200);
      require(bench.requests_of(LINE_C) == requests_c, "the lock was not written behind spinning threads");
      require(bench.requests_of(LINE_B) > 1, "the lines of the locked set did not compete");
@@ -51,21 +51,25 @@
 +                      bench.last_latency[thread], cycles));
 +  endtask
 +
-+  // Restart in the resteer's own cycle: waits, displaced groups and resets
++  // Restart in the resteer's own cycle: waits, writes, displaced groups and resets
 +  task automatic restart_cases();
 +    logic [31:0] quiet[THREADS];
 +    logic [31:0] spinning;
 +    logic [31:0] missing;
++    logic [31:0] held;
++    logic [31:0] rival;
++    int requests;
++    int late;
++    int met;
 +    logic [31:0] callee;
 +    logic [31:0] trainer;
 +    logic [31:0] park;
 +    logic [31:0] site;
 +    logic [31:0] changed;
 +    longint progress;
-+    int waited;
 +    int folded;
 +    int mispredicts;
-+    cycle_limit = bench.cycle + 16000;
++    cycle_limit = bench.cycle + 20000;
 +    bench.ready_percent = 100;
 +    bench.rvalid_percent = 100;
 +    stop_all();
@@ -79,8 +83,8 @@
 +
 +    // consecutive resteers of two threads, each fetched in its own cycle
 +    for (int i = 0; i < 4; i++) begin
-+      bench.restart_limit[0] = 6;
-+      bench.restart_limit[2] = 6;
++      bench.restart_limit[0] = 5;
++      bench.restart_limit[2] = 5;
 +      bench.last_latency[0] = -1;
 +      bench.last_latency[2] = -1;
 +      bench.resteer(0, quiet[0] + 32'h40 * i);
@@ -92,8 +96,8 @@
 +
 +    // A pushing resteer waits, and so does the next thread's resteer behind it.
 +    for (int i = 0; i < 3; i++) begin
-+      bench.restart_limit[0] = 7;
-+      bench.restart_limit[2] = 7;
++      bench.restart_limit[0] = 6;
++      bench.restart_limit[2] = 6;
 +      bench.last_latency[0] = -1;
 +      bench.last_latency[2] = -1;
 +      pushing_resteer(0, quiet[0] + 32'h3c, quiet[0] + 32'h40 * i);
@@ -105,30 +109,84 @@
 +    stop_all();
 +    step(40);
 +
-+    // resteers during refill writes of another thread; one that meets a
-+    // granted write waits a cycle
++    // Resteers during refill writes of another thread, in other sets, each
++    // fetch in their own cycle.
 +    missing = thrash(bench.image, 32'h1_4000, 4, 32'h2000, 8, 40);
 +    bench.rvalid_percent = 60;
 +    bench.resteer(1, missing);
 +    step(200);
-+    waited = 0;
++    met = 0;
 +    for (int i = 0; i < 48; i++) begin
-+      bench.restart_limit[0] = 6;
++      bench.restart_limit[0] = 5;
 +      bench.last_latency[0] = -1;
++      if (bench.bursts_outstanding > 0)
++        met++;
 +      bench.resteer(0, quiet[0] + 32'h40 * (i % 4));
 +      step(9);
-+      require(bench.last_latency[0] == 5 || bench.last_latency[0] == 6,
-+              $sformatf("resteer during refills offered after %0d cycles", bench.last_latency[0]));
-+      if (bench.last_latency[0] == 6)
-+        waited++;
++      expect_latency(0, 5, "resteer during refills of other sets");
 +      bench.configure(0, OP_STOP);
 +      step(1 + i % 7);
 +    end
-+    $display("resteers during refills %0d, of which waited %0d", 48, waited);
-+    require(waited > 0, "no resteer met a granted write");
++    $display("resteers during refills %0d, with a burst outstanding %0d", 48, met);
++    require(met > 0, "no resteer came during a refill");
 +    stop_all();
 +    bench.rvalid_percent = 100;
 +    step(100);
++
++    // A refill of the other way writes the tag of the resteer's set. A
++    // resteer in the cycle of such a write is fetched in the next cycle, the
++    // others in their own. The target is locked, so it stays in its way.
++    held = spin(bench.image, 32'h1_6400);
++    rival = thrash(bench.image, 32'h1_8400, 3, 32'h2000, 2, 50);
++    bench.resteer(0, held);
++    step(100);
++    bench.configure(0, OP_LOCK, held);
++    step(30);
++    requests = bench.requests_of(held);
++    bench.resteer(1, rival);
++    step(200);
++    late = 0;
++    for (int i = 0; i < 64; i++) begin
++      bench.restart_limit[0] = 6;
++      bench.last_latency[0] = -1;
++      bench.resteer(0, held);
++      step(9 + i % 5);
++      require(bench.last_latency[0] == 5 || bench.last_latency[0] == 6,
++              $sformatf("resteer into a set being refilled offered after %0d cycles", bench.last_latency[0]));
++      if (bench.last_latency[0] == 6)
++        late++;
++    end
++    $display("resteers into a set being refilled %0d, fetched a cycle late %0d", 64, late);
++    require(late > 0 && late < 32, "resteers met the refill's tag writes in no cycle or in too many");
++    require(bench.requests_of(held) == requests, "the locked target was fetched from memory again");
++    stop_all();
++    step(40);
++    bench.configure(0, OP_UNLOCK, held);
++    step(40);
++
++    // A lock's tag write in the cycle of a resteer to the line it locks:
++    // the write goes ahead and the thread is fetched in the next cycle. The
++    // sweep moves the resteer over the cycles around the write.
++    late = 0;
++    for (int k = 0; k < 12; k++) begin
++      bench.configure(0, OP_LOCK, held);
++      step(k);
++      bench.restart_limit[0] = 6;
++      bench.last_latency[0] = -1;
++      bench.resteer(0, held);
++      step(30);
++      require(bench.last_latency[0] == 5 || bench.last_latency[0] == 6,
++              $sformatf("resteer beside a lock offered after %0d cycles", bench.last_latency[0]));
++      if (bench.last_latency[0] == 6)
++        late++;
++      bench.configure(0, OP_STOP);
++      step(10);
++      bench.configure(0, OP_UNLOCK, held);
++      step(30);
++    end
++    $display("resteers beside a lock %0d, fetched a cycle late %0d", 12, late);
++    require(late == 1, "a resteer did not meet the lock's tag write in exactly one cycle");
++    require(bench.requests_of(held) == requests, "a resteer beside a lock fetched the line from memory");
 +
 +    // A resteer takes the slot of another thread's round-robin group. That
 +    // thread is then resteered, stopped, misses or folds.
@@ -215,7 +273,7 @@
    endtask
  
    task automatic spin_rates();
-@@ -1163,7 +1349,7 @@
+@@ -1266,7 +1510,7 @@
      bench.ready_percent = 100;
      step(20);
      for (int i = 0; i < 4; i++) begin
@@ -224,6 +282,15 @@
        bench.resteer(1, chain + 32'h40);
        step(40 + 3 * i);
      end
+@@ -1419,7 +1663,7 @@
+     int missed[THREADS];
+     int homes[THREADS];
+     ex_packet_t packet;
+-    cycle_limit = bench.cycle + 16000;
++    cycle_limit = bench.cycle + 20000;
+     for (int t = 0; t < THREADS; t++)
+       bench.configure(t, OP_STOP);
+     step(20);
 --- a/tb/ifu_tb_pkg.sv
 +++ b/tb/ifu_tb_pkg.sv
 @@ -125,6 +125,7 @@
