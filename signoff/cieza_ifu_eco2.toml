@@ -19,8 +19,8 @@ gds = "$layout_gds"
 start = "$base_def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["u_fetch.restart_fetched*", "u_fetch.delayed_grant*", "u_fetch.delayed_pc*"]
-reason = "the 37 flops of the same-cycle restart (its mark, and the owner and address of the group it delays) are new sinks on existing clock leaves"
+except = ["u_fetch.restart_read*", "u_fetch.waited*", "u_fetch.pending_own*", "u_fetch.pending_index*"]
+reason = "the 17 flops of the same-cycle restart (its two state bits, and the owner and index of the group that a resteer displaces) are new sinks on existing clock leaves"
 
 # instances added, resized or moved by the revision's layout script
 [[goal]]
@@ -31,7 +31,7 @@ max = 400
 # first instruction after a resteer on a hit, one cycle earlier than the base
 [[goal]]
 figure = "bench_resteer_cycles"
-max = 6
+max = 5
 
 # The layout's copies of the memory abstracts, which give each input pin a gate
 # area, so that the antenna check sees the nets into the memories.
