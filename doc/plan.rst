@@ -294,33 +294,39 @@ The setup uncertainty is 3% of the period. ``axi_clk`` is asynchronous to
 ``clk`` and clocks only the AXI side by the middle south channel.
 
 The clock structure follows the strip. ``clk`` enters at the west edge,
-level with the spine. A trunk of ``clkinv_16`` inverters runs along the
-middle of the spine to the centre of the strip, and an H-tree of the same
-inverters spreads it from there to 16 taps, one for every 294 um of the
-strip. Every tap is eight inverters and the same length of wire from the
-port, so the taps see one delay. A tap drives the registers of its stretch,
-the clock pins of the memories above and below it, and a copy of each clock
-gate for every 75 um square that holds that gate's registers, at most 16
-registers to a copy. The tree builder works only below the taps and balances
-each copy, which drives its registers directly, against the free registers.
-A tap whose tree comes out earlier than the latest gets delay cells behind
-it, on placed wires and again on the global route. ``axi_clk`` takes a trunk
-of four inverters from the east edge to the middle of its registers and is
-padded to the core clock's arrival, so that both clocks reach their registers
-together. The trunks keep double spacing on met3 and met4.
+level with the spine. Two ``clkinv_16`` inverters carry it along the middle
+of the spine to the centre of the strip, and an H-tree of the same inverters
+spreads it from there to 16 taps, one for every 294 um of the strip. Each
+branch of the H-tree starts with its own inverter at the node it leaves, so
+that no inverter drives both halves of a level. Every tap is six inverters
+and the same length of wire from the port, so the taps see one delay. A tap
+drives the registers of its stretch, the clock pins of the memories above
+and below it, and a copy of each clock gate for every 75 um square that
+holds that gate's registers, at most 12 registers to a copy. The tree
+builder works only below the taps and balances each copy, which drives its
+registers directly, against the free registers. A tap whose tree comes out
+earlier than the latest gets delay cells behind it, on placed wires and
+again on the global route. ``axi_clk`` takes a trunk of inverters from the
+east edge to the middle of its registers and is padded to the core clock's
+arrival, so that both clocks reach their registers together. The trunks keep
+double spacing on met3 and met4.
 
 The insertion delay follows from the strip's length. At the slow corner a
-``clkinv_16`` stage that drives up to 1.2 mm of met3 takes 0.25 to 0.55 ns,
-and the farthest register is 4.7 mm from the port, so the eight stages reach
-the taps in about 3 ns. The tree builder's three or four levels and the gate
-add about 1.5 ns, and the taps are then padded to the latest. We therefore
-plan for 4.5 to 5.5 ns of insertion at ss, against the 3.5 ns that the
-design review set as a bound, which this structure cannot reach with the
-kit's clock cells. Skew is planned at 0.25 ns within each domain, memory
-clock pins included. The clock report (``make check-clocks``) gives insertion
-and skew per corner for every layout, and the run record *Clock tree* has the
-figures and the attempts behind this structure. The block's insertion delay
-is part of its timing model.
+``clkinv_16`` stage that drives one branch of about 1.2 mm of met3 or met4
+takes about 0.35 ns, and one that drives two such branches took up to
+0.7 ns, which is why every branch has its own inverter. The farthest
+register is 4.7 mm from the port, so the port and the six stages reach the
+taps in about 2.5 ns. The tree builder's three levels and the gate add 1.2
+to 1.8 ns, and the taps are then padded to the latest. We therefore plan for
+4 to 5 ns of insertion at ss, against the 3.5 ns that the design review set
+as a bound, which this structure cannot reach with the kit's clock cells.
+Skew is planned at 0.25 ns within each domain, memory clock pins included.
+The clock report gives insertion and skew per corner for every layout, on
+placed wires (``make check-clocks``) and on the extracted routes at ss, tt
+and ff (``make check-clocks-routed``), where it holds the bounds of 3.5 ns
+and 0.25 ns at ss. The run record *Clock tree* has the figures and the
+attempts behind this structure. The block's insertion delay is part of its
+timing model.
 
 Resets and crossings
 --------------------
@@ -332,8 +338,9 @@ removal, and packets are taken from the first cycle after release. The
 constraints give ``rst_n`` an input delay of 2.9 ns and ``axi_rst_n`` one of
 3.8 ns after their clocks' mean arrival, which is what the chip's reset
 controller and the route to our edges take. The reset is distributed like the
-clock. ``rst_n`` runs from the west edge through an H-tree of ``buf_16``
-along the spine to 16 taps, and ``axi_rst_n`` through a trunk of four buffers
+clock. ``rst_n`` runs from the west edge through an H-tree of ``inv_16``
+along the spine to 16 taps, each branch with its own inverter and every tap
+six inverters from the port, and ``axi_rst_n`` through a trunk of inverters
 from the east edge to the middle of its pins. Repair buffers each tap's
 stretch and leaves the trunks alone (run record *Reset distribution*).
 Registers that hold control state are reset asynchronously by their own
@@ -480,8 +487,12 @@ At placement (run record *Placed timing*, run H) the ``ex_`` paths were the
 tightest, at -0.40 ns into the decode choice, with the fold path at -0.008 ns.
 The trunk from the final F0 mux to the farthest address pin took 3.09 ns and
 the mux itself 0.77 ns, which leaves about 0.2 ns of the ECO 2 window for the
-resteer decode and the added mux. The base therefore builds faster trunks,
-and on layout L14 the room left for the revision is +1.41 ns.
+resteer decode and the added mux. The layout's constraints therefore ask
+4.0 ns of every path to the port 1 address and select, and every report
+prints the room left for the revision. On the extracted routes it is
++0.06 ns on layout L14 and -1.08 ns on layout L16, short of the 0.3 ns that
+the design review asked. The +1.41 ns printed for L14 before came from a
+session whose extraction did not reach the timer.
 
 All inputs have a minimum external delay of 0 ns. Hold at the port registers
 then asks for input delay equal to the clock's insertion delay there. Setup

@@ -104,3 +104,77 @@ that drive 16 registers each; a sdlclkp_4 edge at tt reaches 150 ps near
 48 fF, so 12 registers a copy is the next step. The placed clock report
 (``make check-clocks``) gave ``clk`` 5.14 ns mean with 0.44 ns of skew and
 ``axi_clk`` 4.94 ns at ss, and 2.14 and 2.00 ns at ff.
+
+One inverter a branch (layout L15)
+----------------------------------
+
+The extracted L14 tree showed where the H-tree lost its time. The inverter
+at the centre drove both halves of the first level, 672 fF, in 0.64 ns, and
+its slow edge (656 ps) made the next stage take 0.70 ns. Each branch of the
+H-tree now starts with its own inverter at the node it leaves, so the node's
+net carries only the two inputs, and the trunk starts at the port. The
+taps are six inverters from the port instead of eight. The gate copies were
+cut to 12 registers each at the same time, for the clock pins' slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner unless stated
+     - L14
+     - L15
+   * - latest tap, placed wires (clock tree stage)
+     - 4.912 ns
+     - 4.251 ns
+   * - latest tap, global route estimate
+     - 6.347 ns
+     - 5.406 ns
+   * - sign-off ``clk`` insertion, extracted routes
+     - 5.80 ns
+     - 4.73 ns
+   * - sign-off skew
+     - 0.66 ns
+     - 0.48 ns
+   * - sign-off skew at the port registers
+     - 0.38 ns
+     - 0.24 ns
+   * - clock pins over 150 ps at tt
+     - 117, worst 164.3 ps
+     - 64, worst 174.5 ps
+   * - setup after the tree (placed)
+     - -1.144 ns
+     - -1.026 ns
+
+The worst clock pin's slew did not follow the copies' size: the same
+register (``gen_thread[1].u_queue.records[169]``) is the worst on both
+layouts. Its copy drives 11 registers over 192 um of wire, about 54 fF, where
+a ``sdlclkp_4`` edge at tt reaches 150 ps near 48 fF, so the copies' squares
+rather than their register count set the limit. Smaller squares were not
+tried.
+
+Layout L16 kept this tree and changed only the reset's layers and the
+routed repair (run record *Reset distribution*). The routed clock report
+(``make check-clocks-routed``) reads at ss:
+
+.. code-block:: text
+
+   ss     clk      registers   15123    4.530    4.170    4.755    0.585
+   ss     clk      memories       26    4.418    4.028    4.683    0.655
+   ss     clk      earliest memory pin u_data_w0_s3.u_macro/clk0, 0.503 ns before the register mean (5.2% of 9.615 ns)
+   FAIL insertion_clk 4.755 ns at ss against 3.5
+   FAIL skew_clk 0.727 ns at ss against 0.25
+
+Sign-off on L16 reads 74 clock pins over 150 ps at tt, the worst 170.6 ps at
+the same register. The memory clock pins hang on the taps without a gate
+and come out up to 0.5 ns before the registers on the extracted routes,
+though within 0.1 ns on placed wires. Layout L17 gave each memory clock pin
+delay cells up to the register mean, on placed wires and again on the global
+route (9 cells on the global route), but the global route estimate had them
+within 0.1 ns already. Its routed setup came out worse than L16's (flow
+-1.613 against -1.542 ns), and the room for ECO 2 did not improve (-1.146
+against -1.084 ns), so L17 was dropped and the cells are not in the flow.
+Balancing on the extracted routes, which is where the pins drift, stays to
+be tried.
+
+The insertion is 1.25 ns over the bound and the skew 0.48 ns over. The taps
+arrive about 2.5 ns after the port, and the tree builder's levels and the
+gate take the rest. Both bounds stay open and listed.

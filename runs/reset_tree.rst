@@ -51,8 +51,49 @@ Results
      - -0.486 (extracted), ``shift`` met
      - ``rst_n`` to ``u_memory.u_beat_fifo.u_write_pointer_sync.stage1[1]``, 119 of 1,130 endpoints
 
-The reset H-tree's buffers drive up to 0.78 pF a stage on the routes (the
-centre stage 1.3 ns, the next 1.1 ns), the same fault that the clock's trunk
-had in ``clkbuf_16``: a tree of inverters, or shorter stages at the top, is
-the next step. Removal stays met at both corners.
+On L14 the reset H-tree's buffers drove up to 0.78 pF a stage on the routes
+(the centre stage 1.3 ns, the next 1.1 ns), the same fault that the clock's
+trunk had in ``clkbuf_16``.
+
+Inverters, one a branch, on the clock layers
+--------------------------------------------
+
+Layout L15 built both reset trees of ``inv_16`` with the clock tree's new
+shape, each branch starting with its own inverter, six inverters from the
+port to every tap. Recovery at the global route went from -0.549 to +0.604
+ns, but the extracted routes gave it back: two inner stages took 1.07 and
+0.99 ns on 0.40 and 0.21 pF, against 0.36 ns placed. Their wires ran mostly
+on met1 and met2 (for ``rst_tree_w_net`` 351 and 438 shapes there against
+261 and 81 on met3 and met4), where the clock's branches ran on met3 and
+met4. Layout L16 routes the reset trees' inner nets on the clock layers
+(the global route hook), and the taps stay on the signal layers, since
+repair buffers them out to their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Reset trees
+     - Recovery, global route (ns)
+     - Recovery, sign-off ``func`` (ns)
+     - Recovery, sign-off ``shift`` (ns)
+   * - L14
+     - ``buf_16``, one buffer for both halves of a level
+     - -0.549
+     - -0.486, 119 endpoints
+     - met
+   * - L15
+     - ``inv_16``, one inverter a branch
+     - +0.604
+     - -0.293, 197 endpoints (``u_memory.packet_cidx[0]``)
+     - -0.012, 2 endpoints (``axi_rst_n`` to the AXI reset bridge)
+   * - L16
+     - as L15, inner nets on met3 and met4
+     - +0.641
+     - met
+     - met
+
+Removal stays met at both corners. Below the taps repair still strings up
+to six buffers out to pins in the channels (2.6 ns on L15's worst path),
+which is where the remaining time goes.
 

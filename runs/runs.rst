@@ -219,3 +219,33 @@ stand beside this table.
      - 0 (router)
      - 885,288 (routed)
      - *Second sign-off run*
+   * - L15: one inverter a branch in the clock and reset trees, gate copies of 12, eight routed repair rounds
+     - flow of ``09b7458``, repair hook of ``6947f81``
+     - GDS, sign-off slack, clocks and electrical
+     - -1.429 (flow, the 4.0 ns port 1 address bound); sign-off -1.402
+     - -362 (flow)
+     - +0.102 (flow)
+     - 9,453 tracks
+     - 0 (router, after the stage's second route)
+     - 858,526 (routed)
+     - *Clock tree*, *Reset distribution*
+   * - L16: base of the release, reset trees' inner nets on met3 and met4
+     - ``6947f81``
+     - GDS, sign-off slack, clocks and electrical
+     - -1.542 (flow, the 4.0 ns port 1 address bound); sign-off -1.259
+     - -414 (flow)
+     - +0.103 (flow)
+     - 9,475 tracks
+     - 0 (router)
+     - 879,686 (routed)
+     - *Reset distribution*
+   * - L17: memory clock pins padded to the register mean (dropped)
+     - L16 with the padding, not committed
+     - GDS
+     - -1.613 (flow)
+     - -438 (flow)
+     - +0.101 (flow)
+     - 11,950 tracks
+     - 0 (router)
+     - 862,958 (routed)
+     - *Clock tree*
