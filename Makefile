@@ -101,30 +101,31 @@ ci:
 
 # The block from this checkout to GDS, then the sign-off command and the
 # project's own checks, and the same for each ECO revision on the base's
-# routed layout. The three sign-off runs go side by side, each in its own
-# folder, once every layout is built. Any step failing fails the target,
-# and the others still run.
+# routed layout. The revisions' netlists are synthesized beside the base
+# layout, and each sign-off run starts, in a folder of its own, as soon as
+# its layout is there. Any step failing fails the target, and the others
+# still run.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_ARGS ?=
-signoff: gds
+signoff:
 	@status=0; \
-	$(MAKE) checks || status=1; \
-	configs=signoff/cieza_ifu.toml; outs=$(SIGNOFF_OUT); \
+	$(MAKE) kit || exit 1; \
+	$(MAKE) eco1-synth eco2-synth SYNTH_JOBS=4 > build/eco_synth.log 2>&1 & synth=$$!; \
+	$(MAKE) gds views || exit 1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	signoff run signoff/cieza_ifu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 & pids=$$!; \
+	wait $$synth || { status=1; tail -n 20 build/eco_synth.log; }; \
 	for revision in eco1 eco2; do \
-		if $(MAKE) $$revision-gds; then \
-			configs="$$configs signoff/cieza_ifu_$$revision.toml"; outs="$$outs $(SIGNOFF_OUT)_$$revision"; \
-		else \
-			status=1; \
-		fi; \
+		( $(MAKE) $$revision-gds > build/$$revision-gds.log 2>&1 || { tail -n 20 build/$$revision-gds.log; exit 1; }; \
+		  mkdir -p $(SIGNOFF_OUT)_$$revision; \
+		  signoff run signoff/cieza_ifu_$$revision.toml --out $(SIGNOFF_OUT)_$$revision $(SIGNOFF_ARGS) \
+			> $(SIGNOFF_OUT)_$$revision.log 2>&1 ) & pids="$$pids $$!"; \
 	done; \
-	set -- $$outs; pids=""; \
-	for config in $$configs; do \
-		mkdir -p $$1; \
-		signoff run $$config --out $$1 $(SIGNOFF_ARGS) > $$1.log 2>&1 & pids="$$pids $$!"; \
-		shift; \
-	done; \
+	$(MAKE) checks || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for out in $$outs; do echo "== $$out"; tail -n 40 $$out.log; done; \
+	for out in $(SIGNOFF_OUT) $(SIGNOFF_OUT)_eco1 $(SIGNOFF_OUT)_eco2; do \
+		echo "== $$out"; tail -n 40 $$out.log 2>/dev/null || echo "no sign-off run"; \
+	done; \
 	exit $$status
 
 include scripts/checks/checks.mk

@@ -78,4 +78,3 @@ views-update: $(VIEWS_DIR)/cieza_ifu.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW
 	@mkdir -p views
 	cp $^ views/
 
-signoff: views
