@@ -655,3 +655,11 @@ The ECO layouts were not run. Two mutants, on copies of the patched RTL on the b
 failed ``+test=config`` and ``+test=workload``, and a mark that a kill does
 not clear failed ``+test=review_fetch``.
 
+The ECO 2 patch was revised after this review to fit its instance limit and
+to show its gain (run record *ECO layout*, ECO 2 made smaller). The
+displaced group is now read in the next cycle from a held index rather than
+marked, and only a tag write of the target's own set delays a resteer. The
+rows E2 and E3 describe the earlier patch, and the revised one has had no
+review of its own. Its bench, with tests for resteers beside refills and
+tag writes of their own and other sets, passes.
+

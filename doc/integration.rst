@@ -81,11 +81,11 @@ Liberty views carry the figures as ``min_clock_tree_path`` and
 register and the maximum the latest clock sink, memories included. The mean
 is the one that the port budgets count from, midway between early and late
 arrival over the registers, and it is printed beside each view
-(``cieza_ifu_CORNER.clock.rpt``). The table gives the figures of layout L14, the base of this
-release (flow of commit ``a9a75e5``, RTL ``d3b79b9``), at an ideal edge on
-the clock pin, from ``make views``.
+(``cieza_ifu_CORNER.clock.rpt``). The table gives the figures of layout L16, the base of this
+release (RTL ``d3b79b9``), at an ideal edge on the clock pin, from ``make
+views``.
 
-.. list-table:: Clock insertion delay, layout L14 (ns)
+.. list-table:: Clock insertion delay, layout L16 (ns)
    :header-rows: 1
 
    * - Corner
@@ -93,17 +93,17 @@ the clock pin, from ``make views``.
      - ``clk`` registers, earliest to latest
      - ``axi_clk`` mean
    * - ss, 1.60 V, 100 C
-     - 4.813
-     - 4.423 to 5.082
-     - 5.311
+     - 3.928
+     - 3.567 to 4.152
+     - 3.883
    * - tt, 1.80 V, 25 C
-     - 2.654
-     - 2.442 to 2.790
-     - 2.997
+     - 2.187
+     - 1.996 to 2.313
+     - 2.146
    * - ff, 1.95 V, -40 C
-     - 1.757
-     - 1.616 to 1.847
-     - 1.997
+     - 1.454
+     - 1.330 to 1.544
+     - 1.417
 
 Both clocks come through trees of the block's own design (*Cieza-IFU plan*,
 Clocks), and ``axi_clk`` is padded to reach its registers with ``clk``, so
@@ -116,7 +116,7 @@ Skew at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The registers that launch or capture the port paths are spread around the
-mean arrival as follows, on layout L14. They are the registers in the
+mean arrival as follows, on layout L16. They are the registers in the
 fan-out of each group's inputs and the fan-in of its outputs.
 
 .. list-table:: Largest offset from the mean arrival (ns)
@@ -131,30 +131,30 @@ fan-out of each group's inputs and the fan-in of its outputs.
    * - ``dec_*``
      - ``clk``
      - 530
-     - 0.334
-     - 0.165
-     - 0.106
+     - 0.327
+     - 0.174
+     - 0.112
    * - ``ex_*``
      - ``clk``
      - 528
-     - 0.328
-     - 0.165
-     - 0.106
+     - 0.323
+     - 0.171
+     - 0.110
    * - ``m_axi_*``
      - ``axi_clk``
      - 309
-     - 0.017
-     - 0.015
-     - 0.014
+     - 0.026
+     - 0.016
+     - 0.011
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - 14
-     - 0.358
-     - 0.185
-     - 0.120
+     - 0.157
+     - 0.087
+     - 0.066
 
-The offset is largest at resteer and decode-choice registers such as
-``u_decode_out.source1[0]`` and ``gen_thread[0].u_queue.head1_index[3]``.
+The offset is largest at queue and packet registers such as
+``gen_thread[2].u_queue.iq_head[1]`` and ``u_memory.packet_cidx[11]``.
 
 Port budgets
 ~~~~~~~~~~~~

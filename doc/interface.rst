@@ -781,17 +781,23 @@ Waiting resteers
 A resteer waits one cycle, and its thread fetches in cycle 1 ahead of every
 thread and write, as in the base revision, when:
 
-* a refill, tag or invalidate write is granted in cycle 0, whatever set it
-  writes. The grant is settled before the resteer's inputs, so the write
-  keeps its cycle. A lock or unlock tag write that shares a beat write's
-  cycle counts as the same write;
+* a refill, lock or unlock write granted in cycle 0 writes the tag of the
+  set that ``ex_target`` falls in. The grant is settled before the
+  resteer's inputs, so the write keeps its cycle. The read of that cycle is
+  dropped, because the memory returns an undefined word for a tag that it
+  writes at the same time;
 * the resteer pushes (``ex_ras_push`` = 1), because the return address is
   written at the end of cycle 1;
+* the tags are being cleared, from the second cycle after an invalidate's
+  packet (from ``rst_n`` for the clear after a reset) to the cycle after the
+  clear's last write. Every lookup misses then anyway;
 * a resteer arrived in the cycle before and waited.
 
-No resteer waits more than one cycle. A waiting thread's first instruction
-is offered in cycle 6 when decode holds no offer in cycles 0 to 5, and
-later by the held cycles as above.
+A granted write that writes no tag (a refill beat between the first and the
+last) or the tag of another set does not delay the resteer, and both go
+ahead in cycle 0. No resteer waits more than one cycle. A waiting thread's
+first instruction is offered in cycle 6 when decode holds no offer in
+cycles 0 to 5, and later by the held cycles as above.
 
 The return address of a pushing resteer is written at the end of cycle 1 in
 every case, and a later resteer never cancels that write. A later resteer of
@@ -801,33 +807,46 @@ Displaced round-robin group
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When round-robin had chosen another thread for cycle 0 and the resteered
-thread fetches in that cycle, the other thread's group is not fetched. The
-thread keeps its address and is only marked. In the next cycle that no new
-resteer takes, the marked thread fetches ahead of urgent writes and
-round-robin, at the address that it has in that cycle, and it is left out
-of round-robin until the cycle after. A resteer, stop, miss, fault or fold
-of the marked thread clears the mark, and the thread then goes on as those
-rules state. A mark therefore never fetches a group twice, and never fetches
-a group that the thread's program order does not reach next.
+thread fetches in that cycle, the other thread's group is read in cycle 1
+instead, at the address that it had in cycle 0. Cycle 1 is the cycle that
+the base revision gives the restarting thread, whose group has already been
+read. When resteers go on in consecutive cycles, the group is read in the
+first cycle after them that no resteer takes. Round-robin does not choose
+that thread again before the second cycle after its group is read. A
+resteer, stop, miss, fault or fold of that thread in the meantime drops the
+group, and the thread goes on as those rules state. A displaced group is
+therefore never lost, never read twice and never read after a group that
+follows it in program order.
+
+For example, with all six threads running, round-robin has chosen thread 3
+for cycle 0 and thread 0 is resteered in that cycle. Thread 0's target is
+read in cycle 0 and offered in cycle 5, thread 3's group is read in cycle 1,
+and round-robin chooses thread 3 for cycle 3 at the earliest.
+
+Port 1 of the memories reads in every cycle in this revision, since its
+select stays off the resteer's path. Every read that no thread owns is
+dropped.
 
 After ``rst_n``
 ~~~~~~~~~~~~~~~
 
 The tag clear after ``rst_n`` is under way from the first cycle after the
 release, as in the base revision (see Fetch, cache and refill). A resteer in
-that cycle fetches in it, its lookup misses, and the thread fetches its group
-again when the clear ends, so no fetch hits on the tag memories' contents
-from before the reset.
+that cycle waits one cycle, its lookup misses, and the thread fetches its
+group again when the clear ends, so no fetch hits on the tag memories'
+contents from before the reset.
 
 .. list-table:: Requests that meet, ECO 2
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - resteer and a refill, tag or invalidate write granted in the same
-       cycle, to any set
+   * - resteer and a granted refill, lock or unlock write of the tag of its
+       set
      - the write goes ahead; the thread fetches in cycle 1 and is offered in
        cycle 6 at the earliest
+   * - resteer and any other write granted in that cycle
+     - both go ahead; the thread is offered in cycle 5
    * - resteer and a waiting write that is not granted in that cycle
      - the resteered thread fetches, and the write waits as before
    * - resteers of two threads in consecutive cycles
@@ -835,9 +854,11 @@ from before the reset.
        waits too and fetches in the next cycle, ahead of every thread and
        write
    * - resteer and the round-robin choice of another thread in one cycle
-     - the resteered thread fetches, and the other thread is marked
-   * - resteer, stop, miss, fault or fold of a marked thread
-     - the mark is cleared, and the thread goes on as that event states
+     - the resteered thread fetches, and the other thread's group is read in
+       the next cycle that no resteer takes
+   * - resteer, stop, miss, fault or fold of a thread whose displaced group
+       is still to be read
+     - the group is dropped, and the thread goes on as that event states
    * - two resteers of one thread in consecutive cycles
      - the first group is discarded, and the second resteer restarts the
        thread as any resteer does
@@ -845,9 +866,9 @@ from before the reset.
      - the thread fetches in cycle 1 and is offered in cycle 6 at the
        earliest; a return in its first group folds to ``ex_pc`` + 4, as in
        the base revision
-   * - resteer in the first cycle after ``rst_n`` rises
-     - the thread fetches in that cycle, misses, and fetches again when the
-       tag clear ends
+   * - resteer during a tag clear, the first cycle after ``rst_n`` included
+     - the thread waits one cycle, misses, and fetches again when the clear
+       ends
    * - resteer for a thread number of ``THREADS`` or more
      - no effect; the slot stays with the thread or write that had it
    * - stop

@@ -257,28 +257,26 @@ F0 priority
 4. a write that is not urgent.
 
 In the ECO 2 revision the base order still picks the slot from registers,
-and a resteer of the cycle can then take it. The order becomes:
+and a resteer of the cycle can then take the read. The resteer's target
+drives the port 1 index through one select after the base's final address
+mux, and the base's own order, owners and round-robin bookkeeping stay as
+they are. The cycle after such a resteer is the one that the base order
+gives the restarting thread, whose group has already been read, so the
+group that the resteer displaced is read then from a 9-bit index held in a
+register, and F1 takes the other address bits from that cycle's F0 address.
+The displaced thread sits out one round-robin choice, since its group is in
+no credit count until it is read.
 
-1. the thread restarting after a resteer that waited in the previous cycle;
-2. a write granted from registers (urgent, or with no eligible thread);
-3. a resteer of this cycle that does not push;
-4. the thread marked when a resteer took its round-robin slot;
-5. round-robin among eligible threads.
-
-No write is granted in the cycle after a resteer, so the marked thread
-also goes ahead of an urgent write. The resteer's target drives the port 1
-address through the last select before the address trunks. That select is
-decoded from ``ex_valid``, ``ex_kind``, ``ex_thread`` (below ``THREADS``),
-``ex_ras_push`` and the registered "a restart waited" flag alone. The write
-grant stays out of it, because a write cycle leaves port 1 idle and the
-target on its address does no harm. The grant only decides the group's F1
-owner bit and F1 address and the wait, and port 1's select is
-``!wr_grant``, from registers. The marked thread's address has already stepped when it is
-displaced, so its group is read from a copy taken then, and every event
-that changes the thread's address clears the mark. Hold padding on the
-``ex_`` inputs goes on the short branches after they fork to the select and
-to the flush logic, never at the pin, so that the select path carries none
-of it.
+The select is decoded from ``ex_valid``, ``ex_kind``, ``ex_thread`` (below
+``THREADS``), ``ex_ras_push``, the registered "a resteer waited" flag and the
+tag clear alone. A granted write keeps its slot on port 0, and only a tag
+write of the target's own set drops the resteer's read, since that word
+reads back undefined; the set compare feeds flops only. Port 1 reads in
+every cycle, so its select is off the late path. The revision's 17 new
+flops take no reset, because the tag clear that follows every reset holds
+them at zero. Hold padding on the ``ex_`` inputs goes on the short branches
+after they fork to the select and to the flush logic, never at the pin, so
+that the select path carries none of it.
 
 Clocks and resets
 -----------------

@@ -785,11 +785,12 @@ keeps density margin around the fold logic for the few new cells.
 
 ECO 2 lets a just-resteered thread take the F0 slot of the resteer's own
 cycle, ahead of round-robin, which brings the first instruction to decode in
-cycle 5 when no write is granted in that cycle. Its select, a decode of
-``ex_valid``, ``ex_kind``, ``ex_thread``, ``ex_ras_push`` and a registered
-wait bit, drives one 2:1 select that is the last gate before the trunks to
-the memories' port 1 address and select pins, fed straight from
-``ex_target``. The base builds those trunks to the revision's time: its
+cycle 5 unless a write of the target set's tag is granted in that cycle.
+Its select, a decode of ``ex_valid``, ``ex_kind``, ``ex_thread``,
+``ex_ras_push``, the tag clear and a registered wait bit, drives one 2:1
+select that is the last gate before the trunks to the memories' port 1
+address pins, fed straight from ``ex_target``, and the group that it
+displaces is read in the next cycle. The base builds those trunks to the revision's time: its
 layout constraints give every path to these pins 4.0 ns, and every placed
 and routed report prints the room that the revision's decode and select
 (1.42 ns after the 5.2 ns input delay) would leave, ``ECO 2 room`` in

@@ -248,3 +248,75 @@ by 20.1 ns, so repair added 352 buffers and sized 534 new cells. Its detailed
 route was stopped at 10,284 violations. The revision's logic must shrink
 before it can be laid out within the limit (the difference estimate on the
 synthesized netlists gave 390), and it is not signed off.
+
+ECO 2 made smaller
+------------------
+
+The patch above changed every F1 address bit and all six round-robin grants
+in the resteer's own cycle and kept a 30-bit copy of the displaced group's
+address, so the script copied 342 cells and 37 flops. Its resteers also
+waited for every granted write, and the workload's worst resteer met a
+refill's last beat, which writes the tag of another set (0x50), so
+``resteer_cycles`` stayed 6.
+
+The revised patch leaves the base's order and bookkeeping alone. The target
+reaches the trunks through one select after the final address mux, the
+displaced group is read in the next cycle from a 9-bit held index, and only
+a tag write of the target's own set delays a resteer (*Cieza-IFU interface*,
+ECO 2 revision). The new flops take no reset, because the script placed
+flops with a reset beside the reset root, about 600 um from their logic, and
+the tag clear after every reset holds them at zero. The base's index, owner,
+round-robin choice and tag write are kept as nets, so that the copy reads
+them where they are.
+
+.. list-table:: ECO 2 before and after
+   :header-rows: 1
+
+   * - Figure (slow corner)
+     - Earlier patch, on L14
+     - Revised patch, on L14
+     - Revised patch, on L16
+   * - registers added
+     - 37
+     - 17
+     - 17
+   * - register inputs changed
+     - 160
+     - not kept
+     - 181
+   * - cells copied
+     - 342
+     - 164
+     - 165
+   * - instances changed
+     - 856 after repair, stopped
+     - 237
+     - 228
+   * - router violations, antenna nets
+     - route stopped at 10,284
+     - 0, 0
+     - 0, 0
+   * - worst slack through the change, routed
+     - -20.1 ns before repair
+     - -3.273 ns
+     - -2.777 ns
+   * - ``FIGURE resteer_cycles``
+     - 6
+     - 5
+     - 5
+
+The bench passes 12 of 12 runs on the patched RTL with ``resteer_cycles`` 5,
+and the equivalence of the routed netlist to the patched RTL passed on L14.
+The worst path runs from the ``ex_`` inputs through the base's inverted
+copies and hold buffers in the spine to the set compare and the F1 owners,
+and the revision's own new cells are all that its repair may touch. On L16
+sign-off's slack check reads -2.519 ns (``u_memory.u_axi_up_sync.q`` to
+``u_fetch.f1_own[1]``, 761 endpoints), against the base's -1.259 ns.
+
+A variant in which pushing resteers do not wait took 307 instances on L14
+and -3.190 ns through the change. It is not part of this release.
+
+ECO 1 on L16 changed 111 instances (6 registers, 32 cells copied), with 0
+router violations and 0 antenna nets, and -1.388 ns through its changed
+pins. Sign-off's slack check reads -1.339 ns, the base's paths from the
+``ex_`` inputs with the revision's six flops on their buffers.
