@@ -103,7 +103,9 @@ ci:
 # project's own checks, and the same for each ECO revision on the base's
 # routed layout. The revisions' netlists are synthesized beside the base
 # layout, and each sign-off run starts, in a folder of its own, as soon as
-# its layout is there. Any step failing fails the target, and the others
+# its layout is there. The checks and the revisions' layouts run one after
+# the other, because each make refreshes the base's stage digests and two at
+# once collide on them. Any step failing fails the target, and the others
 # still run.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_ARGS ?=
@@ -115,13 +117,16 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT); \
 	signoff run signoff/cieza_ifu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 & pids=$$!; \
 	wait $$synth || { status=1; tail -n 20 build/eco_synth.log; }; \
-	for revision in eco1 eco2; do \
-		( $(MAKE) $$revision-gds > build/$$revision-gds.log 2>&1 || { tail -n 20 build/$$revision-gds.log; exit 1; }; \
-		  mkdir -p $(SIGNOFF_OUT)_$$revision; \
-		  signoff run signoff/cieza_ifu_$$revision.toml --out $(SIGNOFF_OUT)_$$revision $(SIGNOFF_ARGS) \
-			> $(SIGNOFF_OUT)_$$revision.log 2>&1 ) & pids="$$pids $$!"; \
-	done; \
 	$(MAKE) checks || status=1; \
+	for revision in eco1 eco2; do \
+		if $(MAKE) $$revision-gds > build/$$revision-gds.log 2>&1; then \
+			mkdir -p $(SIGNOFF_OUT)_$$revision; \
+			signoff run signoff/cieza_ifu_$$revision.toml --out $(SIGNOFF_OUT)_$$revision $(SIGNOFF_ARGS) \
+				> $(SIGNOFF_OUT)_$$revision.log 2>&1 & pids="$$pids $$!"; \
+		else \
+			status=1; tail -n 20 build/$$revision-gds.log; \
+		fi; \
+	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for out in $(SIGNOFF_OUT) $(SIGNOFF_OUT)_eco1 $(SIGNOFF_OUT)_eco2; do \
 		echo "== $$out"; tail -n 40 $$out.log 2>/dev/null || echo "no sign-off run"; \
