@@ -359,10 +359,12 @@ were.
        along the spine, with gate copies per 75 um square on the taps,
        memories on the taps, taps padded to the latest and ``axi_clk``
        padded to the same arrival. The reset runs through trees of the same
-       shape. Extracted skew is about 0.57 ns and insertion about 5.5 ns
-       (layout L10), against bounds of 0.25 and 3.5 ns, and setup is still
-       -2.124 ns at sign-off (layout L14), so this stays open.
-     - run records *Clock tree* and *Reset distribution*, ``make check-clocks``
+       shape, each branch of both trees with its own inverter. On layout
+       L16 the extracted insertion is 4.755 ns and the skew 0.727 ns at ss,
+       against bounds of 3.5 and 0.25 ns, and setup is -1.259 ns at
+       sign-off, so this stays open.
+     - run records *Clock tree* and *Reset distribution*, ``make
+       check-clocks`` and ``make check-clocks-routed``
 
 Fetch-fault review
 ------------------
