@@ -661,7 +661,102 @@ The ECO 2 patch was revised after this review to fit its instance limit and
 to show its gain (run record *ECO layout*, ECO 2 made smaller). The
 displaced group is now read in the next cycle from a held index rather than
 marked, and only a tag write of the target's own set delays a resteer. The
-rows E2 and E3 describe the earlier patch, and the revised one has had no
-review of its own. Its bench, with tests for resteers beside refills and
-tag writes of their own and other sets, passes.
+rows E2, E3 and E5 and the table of checks above describe the earlier patch.
+The revised patch compares the target's set again and reads port 1 in every
+cycle, and its bench measures ``resteer_cycles`` 5. Its bench, with tests for
+resteers beside refills and tag writes of their own and other sets, passes.
+
+Revised ECO 2 review
+--------------------
+
+The revised ECO 2 patch was reviewed by a reviewer who had no part in it and
+was given the requirements, the plan and the interface, microarchitecture and
+patches as they stand. The reviewer worked cases by hand and ran the bench on
+a copy of the patched RTL, with three scratch tests of resteer order, bursts
+of resteers and a resteer onto a folded jump (not added to the bench). The
+fetch side held in every case worked. The rows below name the case, and the
+fix is a change of the documents, because the RTL of the release is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E10
+     - Row E4 shown on the interface's own example. Thread 1 resteered in
+       cycle 0 and thread 4 in cycle 1, with thread 2's offer held in cycle
+       4, gave thread 4 in cycle 6 and thread 1 in cycle 7. With five
+       resteers in cycles 0 to 4 and one held cycle, thread 1 came in cycle
+       10. The base behaves the same, one cycle later.
+     - moderate
+     - none in the release; the miss stays as E4 states it
+     - reviewer's scratch test only; see E4
+   * - E11
+     - The latency bound left out restarts that already wait when the
+       resteer arrives, and loads withdrawn by another thread's resteer. In
+       bursts of resteers with decode ready 80% of cycles, 10 of 20 seeds
+       had a qualifying resteer offered in cycle 7; the base showed 7
+       cycles in 7 seeds against its 6.
+     - moderate
+     - The ECO 2 section's latency bound now states both premises and adds
+       one cycle for each such thread or withdrawn load.
+     - reviewer's scratch test only; the bench's directed resteers are
+       spaced and decode is ready
+   * - E12
+     - The rule that each held cycle in cycles 0 to 4 moves the first offer
+       one cycle later read as exact, and holds in cycles 0 to 3 do not
+       delay it (thread 1 still offered in cycle 5 with holds in cycles 0
+       to 3).
+     - minor
+     - The section now states the exact rule: the offer comes in the cycle
+       after the first cycle from cycle 4 on in which the output register
+       can load.
+     - reviewer's scratch test only
+   * - E13
+     - The base rule that writes and fetches of one line cannot meet no
+       longer holds, and a resteer into a line under refill misses and
+       waits, which the row for other granted writes did not say.
+     - minor
+     - The ECO 2 table of requests that meet has a row for that case,
+       replacing the base rule, and the row for other writes says "on a
+       hit".
+     - reasoned from the RTL, no test
+   * - E14
+     - The displaced thread is masked out after round-robin has picked, so
+       a pick that falls on it leaves an F0 slot unused. With one other
+       thread running, the resteered thread's second group was read in
+       cycle 4 rather than 2. Over bursts of resteers the rate equalled the
+       base's (1.021 against 1.020 instructions per cycle).
+     - minor
+     - The Displaced round-robin group part of the ECO 2 section states the
+       lost slot. Masking ahead of the pick would change the patch and its
+       layout.
+     - reviewer's scratch test only
+   * - E15
+     - Row E5 and the table of checks above still described the earlier
+       patch, and the argument that one slot writes at most one tag set was
+       not recorded. A lock write is granted only while no refill wants a
+       tag write, so it shares a slot only with a data beat, whose victim
+       tag already reads invalid.
+     - minor
+     - This section and the note above record both.
+     - ``+test=review_fetch`` (resteers beside lock writes)
+   * - E16
+     - The reason why the revision's 17 flops need no reset holds only when
+       ``clk`` has edges while ``rst_n`` is low.
+     - minor
+     - The *Cieza-IFU microarchitecture* states the condition and why a
+       pulse without an edge is taken as harmless.
+     - reasoned; no run covers a reset pulse without a clock edge
+
+With both patches applied, the reviewer's run of the bench passed 12 of 12
+with ``resteer_cycles`` 5 (the base 6). ``+test=stress`` passed 37 of seeds 1
+to 40 on the revision; seeds 8, 25 and 39 failed only the test's own floor of
+instructions run, as seeds 8 and 22 do on the base. Timing, synthesis,
+equivalence, scan, gate-level runs, thread counts other than 6 and ECO 1 were
+not part of this review.
 

@@ -732,7 +732,8 @@ resteer address goes straight from ``ex_target`` into the fetch of cycle 0,
 ahead of round-robin, so that on a hit the first instruction at
 ``ex_target``, or the record of a folded first branch, is offered on
 ``dec_`` in cycle 5, one cycle earlier than in the base revision. The ports,
-the packet formats and every other rule stay as in the base revision, and
+the packet formats and every other rule stay as in the base revision, except
+where the table of requests that meet below says otherwise, and
 the thread's queues, offer, groups in flight, return-stack pointer and fault
 are handled in cycle 0 as the Resteer rule states.
 
@@ -765,9 +766,15 @@ offered from cycle 7, as in the base revision.
 Latency bound
 ~~~~~~~~~~~~~
 
-The cycle-5 figure assumes that decode holds no offer in cycles 0 to 4.
-Each of those cycles in which an offer is held (``dec_ready`` low with a
-transfer offered) moves the first offer one cycle later. Threads restarting
+The cycle-5 figure assumes that decode holds no offer in cycle 4, and that
+no other thread restarting after an earlier resteer still waits for its
+first offer. The group loads the decode output register in cycle 4 at the
+earliest, so a held offer (``dec_ready`` low with a transfer offered) in
+cycles 0 to 3 does not delay it. From cycle 4 on, the first offer comes in
+the cycle after the first cycle in which the register can load. Each thread
+whose restart came earlier and is still unoffered moves it one cycle later,
+and so does each load that a resteer or stop of another thread withdraws.
+Threads restarting
 after resteers are offered in the order of their resteers (class 1 of the
 decode port), so that a held offer cannot let a later resteer's thread go
 ahead of an earlier one. For example, thread 1 is resteered in cycle 0 and
@@ -796,8 +803,8 @@ thread and write, as in the base revision, when:
 A granted write that writes no tag (a refill beat between the first and the
 last) or the tag of another set does not delay the resteer, and both go
 ahead in cycle 0. No resteer waits more than one cycle. A waiting thread's
-first instruction is offered in cycle 6 when decode holds no offer in
-cycles 0 to 5, and later by the held cycles as above.
+first instruction is offered in cycle 6 on a hit, under the premises above
+counted from cycle 5.
 
 The return address of a pushing resteer is written at the end of cycle 1 in
 every case, and a later resteer never cancels that write. A later resteer of
@@ -821,7 +828,11 @@ follows it in program order.
 For example, with all six threads running, round-robin has chosen thread 3
 for cycle 0 and thread 0 is resteered in that cycle. Thread 0's target is
 read in cycle 0 and offered in cycle 5, thread 3's group is read in cycle 1,
-and round-robin chooses thread 3 for cycle 3 at the earliest.
+and round-robin chooses thread 3 for cycle 3 at the earliest. The displaced
+thread sits out the choice after round-robin has picked, so a pick that
+falls on it leaves that F0 slot unused. With thread 3 the only other thread
+running, no group is fetched in cycle 2, and thread 0's second group is read
+in cycle 4.
 
 Port 1 of the memories reads in every cycle in this revision, since its
 select stays off the resteer's path. Every read that no thread owns is
@@ -846,7 +857,12 @@ contents from before the reset.
      - the write goes ahead; the thread fetches in cycle 1 and is offered in
        cycle 6 at the earliest
    * - resteer and any other write granted in that cycle
-     - both go ahead; the thread is offered in cycle 5
+     - both go ahead; on a hit the thread is offered in cycle 5
+   * - resteer into the line that a refill is writing
+     - the write goes ahead; the victim way's tag reads invalid from the
+       first beat, so the lookup misses and the thread waits for the
+       refill. This row replaces the base revision's rule that writes and
+       fetches of one line cannot meet
    * - resteer and a waiting write that is not granted in that cycle
      - the resteered thread fetches, and the write waits as before
    * - resteers of two threads in consecutive cycles

@@ -274,7 +274,11 @@ write of the target's own set drops the resteer's read, since that word
 reads back undefined; the set compare feeds flops only. Port 1 reads in
 every cycle, so its select is off the late path. The revision's 17 new
 flops take no reset, because the tag clear that follows every reset holds
-them at zero. Hold padding on the ``ex_`` inputs goes on the short branches
+them at zero once ``clk`` has had two rising edges while ``rst_n`` is low.
+After a pulse with no edge, a stale flop can give a stopped thread an F1
+owner in the first cycle after release. We take that as harmless, because
+every lookup misses during the clear and the thread's wait ends with it,
+but no run covers a reset pulse without a clock edge. Hold padding on the ``ex_`` inputs goes on the short branches
 after they fork to the select and to the flush logic, never at the pin, so
 that the select path carries none of it.
 
