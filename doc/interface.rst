@@ -628,7 +628,8 @@ While ``rst_n`` is low, ``dec_valid``, ``dec_fault`` and ``dec_br_valid`` are
 0, ``ex_`` packets are ignored, and every thread is stopped when it rises.
 A fault that was set or offered when ``rst_n`` fell is lost, and no fault
 group is offered after the release. While
-``axi_rst_n`` is low, ``m_axi_arvalid`` and ``m_axi_rready`` are 0.
+``axi_rst_n`` is low, ``m_axi_arvalid`` and ``m_axi_rready`` are 0, and
+``m_axi_rready`` is still 0 at the first edge of ``axi_clk`` after it rises.
 
 ``axi_rst_n`` alone
    The refill in progress is abandoned and its line left invalid; the
@@ -645,9 +646,14 @@ group is offered after the release. While
 
 ``rst_n`` alone
    The AXI side keeps a presented request until ``m_axi_arready``, then takes
-   and drops every beat of its outstanding bursts (``m_axi_rready`` stays high
-   for them), and issues no new request until ``rst_n`` has risen. A resteer in
-   the first cycle after ``rst_n`` rises is taken.
+   and drops every beat of its outstanding bursts, and issues no new request
+   until ``rst_n`` has risen. ``m_axi_rready`` is 1 at every edge of
+   ``axi_clk`` while ``rst_n`` is low, from the first edge after it falls,
+   whether or not a burst is outstanding. No beat of a burst that was
+   outstanding when ``rst_n`` fell is written into a line, even after a pulse
+   of ``rst_n`` so short that no edge of ``axi_clk`` falls within it, so the
+   next miss of that line is served by one new burst. A resteer in the first
+   cycle after ``rst_n`` rises is taken.
 
 ECO 1 revision: no-fold bit
 ---------------------------

@@ -1028,6 +1028,80 @@ module cieza_ifu_tb;
         require(done(t) > progress[t] + 20, $sformatf("thread %0d stalled after a short rst_n pulse", t));
       require(seen(fresh) > 0, "the line missed before a short rst_n pulse was never fetched");
     end
+
+    reset_edges();
+  endtask
+
+  // rst_n placed against the edges of axi_clk. Each part starts from a
+  // reset, so the crossing FIFOs' pointers start from zero.
+  localparam logic [31:0] EDGE_BEFORE = 32'h6de0;
+  localparam logic [31:0] EDGE_FIRST = 32'h6e00;
+  localparam logic [31:0] EDGE_SECOND = 32'h6e40;
+  localparam logic [31:0] EDGE_THIRD = 32'h6f00;
+
+  task automatic reset_edges();
+    int bursts;
+    int requests;
+    int beats;
+    cycle_limit = bench.cycle + 6000;
+    void'(spin(bench.image, EDGE_BEFORE));
+    void'(spin(bench.image, EDGE_FIRST));
+    void'(spin(bench.image, EDGE_SECOND));
+    void'(spin(bench.image, EDGE_THIRD));
+    bench.hold_arready = 0;
+    bench.rvalid_percent = 100;
+    for (int t = 0; t < THREADS; t++)
+      bench.configure(t, OP_STOP);
+    step(100);
+
+    // An odd number of bursts after a reset leaves both beat pointers at 4,
+    // which a stale read pointer on the AXI side would take for a full
+    // FIFO. Before its jump is trained the loop may also fetch the next
+    // line, and the loop in the line below then adds the missing burst.
+    // rst_n falls just after an edge of axi_clk, so that the next edge is
+    // judged.
+    pulse_core_reset(4, 0, EDGE_FIRST);
+    bursts = bench.ar_handshakes;
+    step(1400);
+    if ((bench.ar_handshakes - bursts) % 2 == 0) begin
+      bench.resteer(0, EDGE_BEFORE);
+      step(200);
+    end
+    require(seen(EDGE_FIRST) > 0 && (bench.ar_handshakes - bursts) % 2 == 1,
+            $sformatf("%0d bursts after rst_n, where an odd number was wanted", bench.ar_handshakes - bursts));
+    @(posedge axi_clk);
+    #(1ns);
+    rst_n = 1'b0;
+    step(7);
+    bench.resteer(0, EDGE_SECOND);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // A pulse between two edges of axi_clk, just after the second beat of a
+    // burst is taken. The last two beats come at the next two edges and
+    // belong to the refill that the pulse abandoned, so the line must then
+    // be filled by one new burst.
+    beats = bench.beats_accepted;
+    for (int i = 0; i < 3000 && !(bench.beats_accepted > beats && bench.beats_accepted % 4 == 2); i++) begin
+      @(posedge axi_clk);
+      #(1ns);
+    end
+    require(bench.beats_accepted % 4 == 2 && bench.bursts_outstanding > 0, "no burst of thread 0 in progress");
+    requests = bench.requests_of(EDGE_SECOND);
+    rst_n = 1'b0;
+    bench.resteer(0, EDGE_SECOND);
+    @(posedge clk);
+    #(1ns);
+    rst_n = 1'b1;
+    step(1400);
+    require(seen(EDGE_SECOND) > 0, "the line abandoned by a short rst_n pulse was never fetched");
+    require(bench.requests_of(EDGE_SECOND) == requests + 1,
+            $sformatf("the line abandoned by a short rst_n pulse took %0d bursts after it, not one",
+                      bench.requests_of(EDGE_SECOND) - requests));
+    bench.resteer(0, EDGE_THIRD);
+    step(200);
+    require(seen(EDGE_THIRD) > 0 && bench.requests_of(EDGE_THIRD) == 1,
+            "the next line after a short rst_n pulse was not filled by one burst");
   endtask
 
   task automatic test_axi_reset();

@@ -24,8 +24,16 @@ module ifu_tb_axi_memory (
 
   ifu_axi_agent agent;
 
+  // rst_n half a cycle before each edge, so that a reset falling in the
+  // edge's own time step is judged from the next edge on
+  logic rst_n_before;
+
+  always @(negedge axi_clk)
+    rst_n_before <= rst_n;
+
   initial begin
     agent = null;
+    rst_n_before = 1'b1;
     m_axi_arready = 1'b0;
     m_axi_rvalid = 1'b0;
     m_axi_rdata = '0;
@@ -43,9 +51,9 @@ module ifu_tb_axi_memory (
     if (agent == null && bench != null)
       agent = new(bench);
     if (agent != null && !bench.finished) begin
-      agent.axi_edge(axi_rst_n, rst_n, m_axi_arvalid, m_axi_araddr, m_axi_arid, m_axi_arlen, m_axi_arsize,
-                     m_axi_arburst, m_axi_arcache, m_axi_arprot, m_axi_rready, arready, rvalid, rdata, rresp,
-                     rlast);
+      agent.axi_edge(axi_rst_n, rst_n, rst_n_before, m_axi_arvalid, m_axi_araddr, m_axi_arid, m_axi_arlen,
+                     m_axi_arsize, m_axi_arburst, m_axi_arcache, m_axi_arprot, m_axi_rready, arready, rvalid,
+                     rdata, rresp, rlast);
       m_axi_arready <= arready;
       m_axi_rvalid <= rvalid;
       m_axi_rdata <= rdata;

@@ -892,12 +892,14 @@ package ifu_tb_pkg;
       was_in_reset = 1;
     endfunction
 
-    function void axi_edge(bit axi_rst_n, bit rst_n, logic arvalid, logic [31:0] araddr, logic [0:0] arid,
-                           logic [7:0] arlen, logic [2:0] arsize, logic [1:0] arburst, logic [3:0] arcache,
-                           logic [2:0] arprot, logic rready, output bit arready, output bit rvalid,
-                           output logic [63:0] rdata, output logic [1:0] rresp, output bit rlast);
+    function void axi_edge(bit axi_rst_n, bit rst_n, bit rst_n_before, logic arvalid, logic [31:0] araddr,
+                           logic [0:0] arid, logic [7:0] arlen, logic [2:0] arsize, logic [1:0] arburst,
+                           logic [3:0] arcache, logic [2:0] arprot, logic rready, output bit arready,
+                           output bit rvalid, output logic [63:0] rdata, output logic [1:0] rresp,
+                           output bit rlast);
       logic [22:0] fields;
       bit handshake;
+      bit first_after_reset;
       fields = {arid, arlen, arsize, arburst, arcache, arprot};
       core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
       if (!axi_rst_n) begin
@@ -926,8 +928,14 @@ package ifu_tb_pkg;
       end
       if (was_in_reset)
         bench.last_axi_reset = bench.cycle;
+      first_after_reset = was_in_reset;
       was_in_reset = 0;
       bench.axi_in_reset = 0;
+
+      // m_axi_rready stays high while the core is in reset, with or
+      // without a burst outstanding
+      if (!rst_n && !rst_n_before && !first_after_reset && rready !== 1'b1)
+        bench.fail("m_axi_rready low during rst_n");
 
       // address channel
       if ($isunknown({arvalid, rready}))
@@ -1002,8 +1010,7 @@ package ifu_tb_pkg;
         end else
           beat++;
         rvalid_now = 0;
-      end else if (rvalid_now && rready !== 1'b1 && !rst_n && core_reset_edges > 3)
-        bench.fail("m_axi_rready low for a burst during rst_n");
+      end
 
       // beat data is fixed when rvalid rises, so that code changes cannot move it
       if (!rvalid_now && burst_line.size() > 0) begin
