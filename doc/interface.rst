@@ -452,10 +452,17 @@ are compared, two cycles after the group starts, even when a fold, resteer
 or stop of its thread discards it in that cycle. A group that its thread
 discards earlier (by a fold, a miss, a resteer or a stop) leaves the order
 of its set unchanged, and so does a group that misses. Refill, tag and
-invalidate writes take a cycle in which no group starts.
-After 4 cycles of waiting such a write is served ahead of every thread except
-one restarting after a resteer, so it waits 4 cycles plus one for each resteer
-that arrives meanwhile.
+invalidate writes take a cycle in which no group starts. A write that asks
+for a slot takes the first cycle in which no thread restarts and no thread is
+eligible to fetch, so in its first 4 cycles of waiting it delays no fetch.
+After 4 cycles of waiting it is served ahead of every thread except one
+restarting after a resteer, so it waits 4 cycles plus one for each resteer
+that arrives meanwhile. For example, thread 2 alone is resteered in cycle 0
+to the last instruction of a group that hits, and a lock's tag write asks
+for a slot in cycle 1. The thread fetches in cycles 1 to 4 and the write
+takes cycle 5, in which the thread has four groups in flight and is not
+eligible. The thread's first instruction is offered in cycle 6 and its next
+group from cycle 7.
 
 The line is requested as one AXI4 burst of four 8-byte beats (INCR, from the
 line's first byte), and beat ``k`` carries the instructions at byte offsets

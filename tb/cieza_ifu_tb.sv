@@ -583,6 +583,64 @@ module cieza_ifu_tb;
     lru_discarded();
     lock_race();
     no_lock_by_other_ops();
+    write_slots();
+  endtask
+
+  // Lock and unlock writes at offsets around a resteer of thread 0, alone.
+  // The target is the last slot of its group, so the first offer holds one
+  // instruction and the next group is offered in the next cycle, where a
+  // fetch moved by a cycle shows. The thread fetches in cycles 1 to 4 and a
+  // write waits for cycle 5, so no offset may delay it. Packets for thread
+  // 7, which have no effect, space the two.
+  localparam logic [31:0] SLOT_CODE = 32'h1_c000;
+  localparam logic [31:0] SLOT_LINE = 32'h1_c400;
+  localparam int SLOT_OFFSETS[9] = '{-6, -5, -4, -3, -2, -1, 1, 2, 3};
+
+  task automatic write_slots();
+    logic [31:0] target;
+    word_addr_t first;
+    word_addr_t second;
+    longint restart;
+    string name;
+    cycle_limit = bench.cycle + 2000;
+    target = straight(bench.image, SLOT_CODE, 8) + 32'hc;
+    first = word_addr_t'(target >> 2);
+    second = first + 30'd1;
+    void'(spin(bench.image, SLOT_LINE));
+    bench.resteer(1, SLOT_LINE);
+    bench.resteer(0, SLOT_CODE);
+    step(200);
+    foreach (SLOT_OFFSETS[i]) begin
+      for (int op = 0; op < 2; op++) begin
+        name = op == 0 ? "lock" : "unlock";
+        bench.configure(0, OP_STOP);
+        bench.configure(1, OP_STOP);
+        step(20);
+        bench.offered_at.delete(first);
+        bench.offered_at.delete(second);
+        if (SLOT_OFFSETS[i] < 0) begin
+          bench.configure(1, op == 0 ? OP_LOCK : OP_UNLOCK, SLOT_LINE);
+          repeat (-SLOT_OFFSETS[i] - 1)
+            bench.configure(7, 3'd7);
+          bench.resteer(0, target);
+        end else begin
+          bench.resteer(0, target);
+          repeat (SLOT_OFFSETS[i] - 1)
+            bench.configure(7, 3'd7);
+          bench.configure(1, op == 0 ? OP_LOCK : OP_UNLOCK, SLOT_LINE);
+        end
+        step(30);
+        restart = bench.restart_at[0];
+        require(bench.offered_at.exists(first) && bench.offered_at[first] == restart + 6 &&
+                bench.offered_at.exists(second) && bench.offered_at[second] == restart + 7,
+                $sformatf("%s %0d cycles from a resteer: offers %0d and %0d cycles after it, not 6 and 7",
+                          name, SLOT_OFFSETS[i],
+                          bench.offered_at.exists(first) ? bench.offered_at[first] - restart : -1,
+                          bench.offered_at.exists(second) ? bench.offered_at[second] - restart : -1));
+      end
+    end
+    bench.configure(0, OP_STOP);
+    step(20);
   endtask
 
   // Stops, unlocks and reserved operations that name a cached line leave

@@ -159,6 +159,7 @@ package ifu_tb_pkg;
     longint transfers_total;
     longint discarded_items;
     int instructions_at[word_addr_t];
+    longint offered_at[word_addr_t];
     int records_at[word_addr_t];
     int mispredicted_at[word_addr_t];
     word_addr_t last_target_at[word_addr_t];
@@ -524,6 +525,8 @@ package ifu_tb_pkg;
           fault_latency(t, sample);
         end else
           last_offer_at[t] = cycle;
+        if (sample.valid[0] && !offered_at.exists(sample.pc0))
+          offered_at[sample.pc0] = cycle;
       end
       if (!taken)
         return;
