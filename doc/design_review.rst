@@ -569,7 +569,10 @@ eco1-bench``, ``make eco2-bench``).
        The base RTL serves class 1 round-robin among restarting threads,
        so it misses this rule in the base revision and both revisions. The
        base RTL is not changed by this review.
-     - base miss, open, and no test yet
+     - base miss, open. ``+test=review_fetch`` on ECO 2 resteers threads 1
+       and 4 in consecutive cycles beside a held offer of thread 2, and
+       fails on the frozen RTL: thread 4 goes first and thread 1 comes 7
+       cycles after its resteer (run record *Bench quality*)
    * - E5
      - A lock or unlock tag write shares a beat write's slot, so one slot
        can write two sets, while the wait rule compared one set with

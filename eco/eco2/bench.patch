@@ -1,6 +1,33 @@
 --- a/tb/cieza_ifu_tb.sv
 +++ b/tb/cieza_ifu_tb.sv
-@@ -1132,10 +1132,10 @@
+@@ -588,10 +588,10 @@
+ 
+   // Lock and unlock writes at offsets around a resteer of thread 0, alone.
+   // The target is the last slot of its group, so the first offer holds one
+-  // instruction and the next group is offered in the next cycle, where a
+-  // fetch moved by a cycle shows. The thread fetches in cycles 1 to 4 and a
+-  // write waits for cycle 5, so no offset may delay it. Packets for thread
+-  // 7, which have no effect, space the two.
++  // instruction, in cycle 5, and the next group is offered from cycle 7,
++  // where a fetch moved by a cycle shows. The thread fetches in cycle 0 and
++  // from cycle 2, and no offset may delay it. Packets for thread 7, which
++  // have no effect, space the two.
+   localparam logic [31:0] SLOT_CODE = 32'h1_c000;
+   localparam logic [31:0] SLOT_LINE = 32'h1_c400;
+   localparam int SLOT_OFFSETS[9] = '{-6, -5, -4, -3, -2, -1, 1, 2, 3};
+@@ -631,9 +631,9 @@
+         end
+         step(30);
+         restart = bench.restart_at[0];
+-        require(bench.offered_at.exists(first) && bench.offered_at[first] == restart + 6 &&
++        require(bench.offered_at.exists(first) && bench.offered_at[first] == restart + 5 &&
+                 bench.offered_at.exists(second) && bench.offered_at[second] == restart + 7,
+-                $sformatf("%s %0d cycles from a resteer: offers %0d and %0d cycles after it, not 6 and 7",
++                $sformatf("%s %0d cycles from a resteer: offers %0d and %0d cycles after it, not 5 and 7",
+                           name, SLOT_OFFSETS[i],
+                           bench.offered_at.exists(first) ? bench.offered_at[first] - restart : -1,
+                           bench.offered_at.exists(second) ? bench.offered_at[second] - restart : -1));
+@@ -1264,10 +1264,10 @@
      for (int i = 0; i < 4; i++) begin
        bench.ready_percent = 0;
        step(1 + i);
@@ -13,7 +40,7 @@
        bench.ready_percent = 100;
        step(20);
      end
-@@ -1149,7 +1149,7 @@
+@@ -1281,7 +1281,7 @@
      step(1200);
      for (int i = 0; i < 6; i++) begin
        wait_beat(400);
@@ -22,7 +49,7 @@
        bench.resteer(0, entry[0]);
        step(30 + 7 * i);
      end
-@@ -1198,6 +1198,250 @@
+@@ -1330,6 +1330,296 @@
      step(200);
      require(bench.requests_of(LINE_C) == requests_c, "the lock was not written behind spinning threads");
      require(bench.requests_of(LINE_B) > 1, "the lines of the locked set did not compete");
@@ -270,10 +297,56 @@
 +    pulse_core_reset(6, 2, quiet[2]);
 +    step(1600);
 +    require(seen(changed) > progress, "the first fetch after rst_n did not reach decode");
++
++    held_restarts(quiet);
++  endtask
++
++  // Resteers of threads 1 and 4 in consecutive cycles while decode holds
++  // thread 2's offer in the fourth cycle after the first. The restarting
++  // threads must be offered in the order of their resteers, each one cycle
++  // late. Decode's last choice is thread 2, so a round-robin among the
++  // restarting threads would take thread 4 first. Decode also holds the
++  // three cycles before the first resteer, which do not count, so that
++  // thread 2's queue is full and it has an offer in the fourth cycle.
++  task automatic held_restarts(logic [31:0] quiet[THREADS]);
++    longint held;
++    cycle_limit = bench.cycle + 2000;
++    stop_all();
++    step(40);
++    bench.resteer(1, quiet[1]);
++    bench.resteer(2, quiet[2]);
++    bench.resteer(4, quiet[4]);
++    step(400);
++    for (int i = 0; i < 4; i++) begin
++      bench.configure(1, OP_STOP);
++      bench.configure(4, OP_STOP);
++      step(20);
++      bench.last_latency[1] = -1;
++      bench.last_latency[4] = -1;
++      bench.ready_percent = 0;
++      step(3);
++      bench.resteer(1, quiet[1] + 32'h40 * i);
++      bench.resteer(4, quiet[4] + 32'h40 * i);
++      bench.ready_percent = 100;
++      step(4);
++      bench.ready_percent = 0;
++      step(1);
++      bench.ready_percent = 100;
++      held = bench.held_count;
++      step(1);
++      require(bench.held_count == held + 1, "decode held no offer in the fourth cycle after the first resteer");
++      step(14);
++      require(bench.restart_at[1] + bench.last_latency[1] < bench.restart_at[4] + bench.last_latency[4],
++              "thread 4 was offered ahead of thread 1, whose resteer came first");
++      expect_latency(1, 6, "first of two resteers beside a held offer");
++      expect_latency(4, 6, "second of two resteers beside a held offer");
++    end
++    stop_all();
++    step(20);
    endtask
  
    task automatic spin_rates();
-@@ -1266,7 +1510,7 @@
+@@ -1398,7 +1688,7 @@
      bench.ready_percent = 100;
      step(20);
      for (int i = 0; i < 4; i++) begin
@@ -282,7 +355,7 @@
        bench.resteer(1, chain + 32'h40);
        step(40 + 3 * i);
      end
-@@ -1419,7 +1663,7 @@
+@@ -1551,7 +1841,7 @@
      int missed[THREADS];
      int homes[THREADS];
      ex_packet_t packet;
@@ -301,7 +374,7 @@
      int qualified_resteers;
      int latency_bound;
  
-@@ -234,10 +235,11 @@
+@@ -235,10 +236,11 @@
          restart_ready[i] = 0;
          restart_requests[i] = 0;
          restart_limit[i] = 0;
@@ -314,7 +387,7 @@
        window_open = 0;
        window_first = 0;
        window_cycles = 0;
-@@ -772,6 +774,7 @@
+@@ -775,6 +777,7 @@
          return;
        restart_open[t] = 0;
        latency = int'(cycle - restart_at[t]);
