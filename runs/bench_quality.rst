@@ -1,18 +1,26 @@
 Bench quality
 =============
 
-The sign-off command's function check (lock, design, bench, coverage and
-mutants, as CI runs it) passed on commit ``f85e944`` on 2026-12-21, with the
-RTL of ``d3b79b9`` (a full record queue ranks in the decode arbiter's second
-class). It reached 100% of lines (879 of 879) and 98.81% of branches (332 of
-336), and caught 29 of 30 mutants over all modules (two set aside by the
-command's rule, one proved equivalent) and 17 of 20 in control logic.
+The sign-off command's function check (bench, coverage and mutants) passed
+on commit ``8602a93`` on 2026-12-21, with the RTL of ``d3b79b9`` (a full
+record queue ranks in the decode arbiter's second class). It reached 100% of
+lines (879 of 879) and 98.81% of branches (332 of 336), and caught 30 of 30
+mutants over all modules (two set aside by the command's rule, one proved
+equivalent) and 19 of 20 in control logic. The one survivor, 91, changes no
+output under any stimulus (see Survivors of the default draw).
 
 ::
 
-   PASS  bench        16 of 16 items passed, 47 s
-   PASS  coverage     3 of 3 items passed, 47 s
-   PASS  mutants      2 of 2 items passed, 211 s
+   PASS  bench        16 of 16 items passed, 51 s
+   PASS  coverage     3 of 3 items passed, 68 s
+   PASS  mutants      2 of 2 items passed, 202 s
+           note: all: set aside by rule, without proof, and redrawn: 5, 17. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 91 (control): rtl/ifu_refill.sv:484: u_memory.u_refill.lock_urgent is never reset
+
+The same check on ``454b9a7``, whose RTL and bench are those of ``f85e944``,
+gave the figures of ``f85e944`` again, with four survivors::
+
+   PASS  mutants      2 of 2 items passed, 204 s
            note: survivor 22 (all): rtl/ifu_sync.sv:13: u_memory.u_beat_fifo.u_read_pointer_sync.q is never reset
            note: survivor 91 (control): rtl/ifu_refill.sv:484: u_memory.u_refill.lock_urgent is never reset
            note: survivor 93 (control): rtl/ifu_refill.sv:492: '!wr_req' stuck at 0 in '!wr_req || wr_grant', in the logic of u_memory.u_refill.wait_cycles
@@ -24,34 +32,191 @@ command's rule, one proved equivalent) and 17 of 20 in control logic.
    * - Figure
      - First sign-off run, RTL ``3ddce34``
      - Function check, ``6de7d96``
-     - Function check, ``f85e944``
+     - Function check, ``f85e944`` and ``454b9a7``
+     - Function check, ``8602a93``
    * - Lines
      - 100% (850 of 850)
      - 100% (878 of 878)
      - 100% (879 of 879)
+     - 100% (879 of 879)
    * - Branches
      - 98.80% (328 of 332)
+     - 98.81% (332 of 336)
      - 98.81% (332 of 336)
      - 98.81% (332 of 336)
    * - Mutants, all modules
      - 27 of 30
      - 29 of 30
      - 29 of 30
+     - 30 of 30
    * - Mutants, control logic
      - 16 of 20
      - 17 of 20
      - 17 of 20
-   * - Control survivors
+     - 19 of 20
+   * - Survivors
      - not kept
      - 91, 107, 109
-     - 91, 93, 107
+     - 22, 91, 93, 107
+     - 91
 
 The fault logic of ``6de7d96`` moved two mutant numbers by one (106 and 108
 became 107 and 109), and the record-full term of ``d3b79b9`` added one line.
 The draw is otherwise the same. The replacement check on discarded groups
 catches 109. Mutant 93 survives again, because the run that caught it before
 failed through the starvation that ``d3b79b9`` removed (see Findings), not
-through a check of its own.
+through a check of its own. The tests of ``212aa24`` and ``99712af`` catch
+22, 93 and 107.
+
+Survivors of the default draw
+-----------------------------
+
+The mutant check reads the RTL with Yosys, writes one netlist with every
+drawn mutant behind a select that the plusarg ``+signoff_mutant`` sets, and
+builds the bench around it in the two-state simulator. Each run of the list
+is first tried without a mutant from a start of all ones, and then from
+zeros if that fails, and the start that passes is used for every mutant. All
+twelve runs pass from all ones, so every mutant runs from all ones. A lost
+reset ties the register's reset input to its inactive level, so the register
+keeps its value when the reset is asserted and loads its input at every
+clock edge, in reset or not. It can therefore differ from the design only
+from the assertion of its reset to its first clock edge after it, and only
+where its value then differs from the reset value. Each new test below sets
+up that state itself, so it kills its mutant from zeros and from all ones
+alike.
+
+Mutant 22 removes the reset from the second stage of the beat FIFO's
+read-pointer synchronizer, on the AXI side. After an odd number of bursts
+since the FIFO was last cleared, both pointers stand at 4 (Gray ``110``).
+When ``rst_n`` falls, the write pointer is cleared at once, and a
+synchronizer that keeps ``110`` shows four beats in flight, so with the
+mutant ``m_axi_rready`` is low at the first edge of ``axi_clk``. The bench
+excused the first three edges of ``rst_n`` and judged only edges with a beat
+presented. The *Cieza-IFU interface* (Resets, ``rst_n`` alone) now states
+that ``m_axi_rready`` is 1 at every edge while ``rst_n`` is low, from the
+first one after it falls. The AXI agent checks every edge at which ``rst_n``
+was already low half a cycle before, so that a fall in the edge's own time
+step is not judged. The new last part of ``+test=core_reset`` makes the
+count of bursts after a reset odd and lets ``rst_n`` fall 1 ns after an edge
+of ``axi_clk``.
+
+Mutant 107 removes the reset from the first stage of the bridge that brings
+``rst_n`` into the AXI domain, so after a reset the AXI side sees the core
+come up one edge of ``axi_clk`` early. After a long reset nothing depends on
+that edge. A pulse of ``rst_n`` that falls between two edges of ``axi_clk``
+is different. In the design the bridge releases the beat FIFO's AXI side
+only once the AXI side's core-up flag has dropped, so every beat of the
+abandoned burst is dropped. The mutant releases it one edge earlier, while
+the flag is still up and no burst is counted as stale, so the beat at the
+second edge after the pulse enters the FIFO and is written as the first beat
+of the next refill. The interface (same section) states that no beat of a
+burst outstanding when ``rst_n`` falls is written into a line, even after
+such a pulse, so the next miss of the line takes one new burst.
+``+test=core_reset`` now sends that pulse just after the second beat of a
+burst is taken, with the last two beats at the next two edges, and requires
+one burst for the abandoned line after the pulse and one for the next line.
+
+Mutant 93 drops ``!wr_req`` from the clear of the write-slot wait counter,
+which then also counts while no write waits. A write that comes after an
+idle spell is then urgent from its second cycle and takes the slot of an
+eligible thread. The interface gave only the upper bound of 4 cycles. Its
+Fetch, cache and refill section now states that a write takes only a cycle
+in which no thread restarts and none is eligible during its first 4 cycles
+of waiting, with the example that the test builds. The new last part of
+``+test=locks`` resteers thread 0 alone to the last slot of a group, so its
+first offer holds one instruction and its next group follows in the next
+cycle, and sends a lock or an unlock of another line from 6 cycles before to
+3 cycles after the resteer. Every trial must offer the two 6 and 7 cycles
+after the resteer. With the mutant, a lock 2 cycles ahead asks for its slot
+in the restart's cycle and takes the thread's slot of the cycle after.
+
+Mutant 91 removes the reset from ``lock_urgent``, and it changes no output
+under any stimulus, legal or not, from any start. The flag feeds only
+``wr_urgent``, which only the F0 select reads, in these terms of
+``ifu_fetch``::
+
+   grant    = restart_any ? restart : (urgent ? '0 : rr_grant);
+   f0_start = restart_any || (!urgent && any_eligible);
+   wr_grant = wr_req && !restart_any && (wr_urgent || !any_eligible);
+
+At every clock edge, in reset or not, the flag loads
+``wait_full_next && lock_wants_next``, the same value in both, so the mutant
+differs only from the fall of ``rst_n`` to the next rising edge of ``clk``. Over that interval
+``restart``, ``rr_grant``, ``lock_wants_slot`` and ``beats_ready`` (through
+``core_fifo_rst_n``) are held at 0 by the same reset, so ``wr_req`` is 0 and
+all three terms are 0 whatever ``urgent`` is, and ``wait_cycles`` is 0, so
+the flag loads 0 at that edge in both. The command's prover did not settle
+it in its time, so it stays a survivor in the figures, and its row in Known
+weaknesses now gives this proof.
+
+Each mutant was also applied by hand to a copy of the RTL outside the
+repository and run through the whole list, from zeros and from all ones:
+
+.. list-table:: Mutants by hand, two-state simulator, bench of ``8602a93``
+   :header-rows: 1
+
+   * - Mutant
+     - Runs that fail (both starts)
+     - First error
+   * - 22
+     - ``core_reset``
+     - cycle 16896, ``m_axi_rready low during rst_n``; the reset at the
+       start of the new part happened to follow an odd count too, and with
+       ``+max_errors=20`` the aimed reset fails at cycle 18501
+   * - 107
+     - ``core_reset``
+     - cycle 20945, ``the line abandoned by a short rst_n pulse took 2
+       bursts after it, not one``
+   * - 93
+     - ``locks``
+     - cycle 46636, ``lock -2 cycles from a resteer: offers 6 and 8 cycles
+       after it, not 6 and 7``
+   * - 91
+     - none
+     - all twelve runs pass
+   * - none
+     - none
+     - all twelve runs pass
+
+The function check's own runs of 22, 93 and 107 stop at the same cycles with
+the same errors. In the four-state simulator ``core_reset`` and ``locks``
+pass at seed 1 with their new parts.
+
+Resteer order at decode in ECO 2
+--------------------------------
+
+Design review E4 asks that threads restarting after resteers are offered in
+the order of their resteers, with one more cycle per held offer. The new
+last part of ``+test=review_fetch`` in the ECO 2 bench patch builds the
+interface's example four times: thread 2 streams, threads 1 and 4 are
+resteered in consecutive cycles, and decode holds thread 2's offer in the
+fourth cycle after the first resteer. Decode also holds the three cycles
+before it, which do not count, so that thread 2 has an offer then. Both
+threads must come 6 cycles after their resteers, thread 1 first.
+
+``make eco2-bench`` on ``8602a93`` passes 11 of 12 runs, and
+``review_fetch`` fails in the first trial, after every earlier check of the
+run has passed::
+
+   cycle 24768 ERROR: thread 4 was offered ahead of thread 1, whose resteer came first
+   cycle 24768 ERROR: first of two resteers beside a held offer: thread 1 offered 7 cycles after its resteer, expected 6
+   cycle 24768 ERROR: second of two resteers beside a held offer: thread 4 offered 5 cycles after its resteer, expected 6
+
+The trace shows the stated cause. Thread 1 is resteered in cycle 24750 and
+thread 4 in 24751, decode holds thread 2's offer in 24754 and takes it in
+24755, and the round-robin among restarting threads, which starts above
+thread 2, then offers thread 4 in 24756 and thread 1 in 24757. A copy of the
+patched RTL outside the repository whose decode arbiter takes the oldest
+restarting thread first passes all twelve runs, this one included. The test
+stays in as the listed miss of E4. The ECO 2 sign-off configuration runs
+this bench, so its bench check fails at ``review_fetch`` until the miss is
+fixed or listed in ``signoff/pending``, which was not changed here.
+
+The shared bench change also reached the ECO benches. The lock sweep in
+``locks`` expects offers 5 and 7 cycles after the resteer in ECO 2, whose
+thread fetches in the resteer's own cycle and again from cycle 2, and the
+patch changes those two figures. ``make eco1-bench`` passes 12 of 12 runs
+with the ECO 1 patch unchanged.
 
 Two findings on the RTL
 -----------------------
@@ -252,29 +417,11 @@ Each row is a mutant that survives or a branch that no run reaches.
    * - Place
      - What the bench does not see
      - Why, and what was tried
-   * - ``ifu_sync``, beat FIFO read-pointer synchronizer (22)
-     - its second stage without a reset
-     - any reset that spans a clock edge flushes it, and a stale value only
-       holds ``m_axi_rready`` low for a cycle, which the interface allows
    * - ``ifu_refill``, ``lock_urgent`` without a reset (91)
-     - a power-up value of the urgent flag for lock writes
-     - its inputs are cleared by the reset, so any reset that spans a clock
-       edge clears it, and a value left by a shorter pulse only gives one F0
-       slot to a write while every thread is stopped and the tags are being
-       cleared
-   * - ``ifu_reset_bridge``, first stage of the core reset bridge without a
-       reset (107)
-     - the AXI side sees the core leave reset one ``axi_clk`` edge earlier
-     - both releases come after ``rst_n`` has risen, the request FIFO is
-       empty on both sides, and the tag clear holds the first request off
-       for 1,024 cycles
-   * - ``ifu_refill``, write-slot wait counter that counts without a
-       request (93)
-     - a refill, tag or invalidate write that takes an F0 slot ahead of the
-       threads as soon as it asks
-     - a write that wins early should only move one thread's fetch by a
-       cycle, which the queue hides from decode; every run of the list
-       passes with it, and no aimed test was tried
+     - nothing: no output can differ
+     - equivalent under every stimulus, as shown under Survivors of the
+       default draw; the command's prover does not settle it in its time,
+       so it stays a survivor in the figures
    * - ``ifu_memory``, FIFO resets in ``test_mode``
      - the test-mode arms of both reset selects
      - the bench runs in functional mode only; the scan shift check
@@ -296,7 +443,8 @@ Each row is a mutant that survives or a branch that no run reaches.
        (seed 2: 17), and ``ifu_counter_update``, read flag without a reset
        (seed 3: 4)
      - a release one cycle earlier, and a power-up read flag
-     - as for 107 and 91; not examined further
+     - not examined further, and the draws of seeds 2 and 3 were not run
+       with the new parts of ``core_reset`` and ``locks``
    * - ``ifu_refill``, lock against refill: ``owning_next`` terms (seed 2:
        98, seed 3: 11, 109), the stale-decision and victim selects (seed 3:
        91, 92), the lock queue count (seed 3: 105) and the urgency of lock
@@ -325,6 +473,7 @@ Each row is a mutant that survives or a branch that no run reaches.
 Not run
 -------
 
-The gate-level runs of the bench, the list of runs on the ECO revisions'
-patched RTL with this bench, and the four-state simulator on the runs other
-than ``review_branch``, ``locks`` and ``fetch_fault`` were not run.
+The gate-level runs of the bench, the draws of seeds 2 and 3 on the bench
+of ``8602a93``, the ECO revisions' sign-off runs with it and the four-state
+simulator on the runs other than ``review_branch``, ``locks``, ``fetch_fault``
+and ``core_reset`` were not run.
