@@ -102,11 +102,11 @@ ci:
 # The block from this checkout to GDS, then the sign-off command and the
 # project's own checks, and the same for each ECO revision on the base's
 # routed layout. The revisions' netlists are synthesized beside the base
-# layout, and each sign-off run starts, in a folder of its own, as soon as
-# its layout is there. The checks and the revisions' layouts run one after
-# the other, because each make refreshes the base's stage digests and two at
-# once collide on them. Any step failing fails the target, and the others
-# still run.
+# layout. The checks and the revisions' layouts run one after the other,
+# because each make refreshes the base's stage digests and two at once
+# collide on them. Sign-off runs, each in a folder of its own, also go one at
+# a time: three at once ran out of the machine's 47 GB and one was killed.
+# Any step failing fails the target, and the others still run.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_ARGS ?=
 signoff:
@@ -115,19 +115,23 @@ signoff:
 	$(MAKE) eco1-synth eco2-synth SYNTH_JOBS=4 > build/eco_synth.log 2>&1 & synth=$$!; \
 	$(MAKE) gds views || exit 1; \
 	mkdir -p $(SIGNOFF_OUT); \
-	signoff run signoff/cieza_ifu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 & pids=$$!; \
+	signoff run signoff/cieza_ifu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
 	wait $$synth || { status=1; tail -n 20 build/eco_synth.log; }; \
 	$(MAKE) checks || status=1; \
+	revisions=""; \
 	for revision in eco1 eco2; do \
 		if $(MAKE) $$revision-gds > build/$$revision-gds.log 2>&1; then \
-			mkdir -p $(SIGNOFF_OUT)_$$revision; \
-			signoff run signoff/cieza_ifu_$$revision.toml --out $(SIGNOFF_OUT)_$$revision $(SIGNOFF_ARGS) \
-				> $(SIGNOFF_OUT)_$$revision.log 2>&1 & pids="$$pids $$!"; \
+			revisions="$$revisions $$revision"; \
 		else \
 			status=1; tail -n 20 build/$$revision-gds.log; \
 		fi; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	wait $$base || status=1; \
+	for revision in $$revisions; do \
+		mkdir -p $(SIGNOFF_OUT)_$$revision; \
+		signoff run signoff/cieza_ifu_$$revision.toml --out $(SIGNOFF_OUT)_$$revision $(SIGNOFF_ARGS) \
+			> $(SIGNOFF_OUT)_$$revision.log 2>&1 || status=1; \
+	done; \
 	for out in $(SIGNOFF_OUT) $(SIGNOFF_OUT)_eco1 $(SIGNOFF_OUT)_eco2; do \
 		echo "== $$out"; tail -n 40 $$out.log 2>/dev/null || echo "no sign-off run"; \
 	done; \
