@@ -175,6 +175,32 @@ against -1.084 ns), so L17 was dropped and the cells are not in the flow.
 Balancing on the extracted routes, which is where the pins drift, stays to
 be tried.
 
+Layout L18 split a gate copy further whenever its estimated load passed 40
+fF (the registers' clock pins at tt and 0.18 fF for each micron of a spanning
+tree of their places, the figure of the L16 worst), and its routed repair
+held slews to 1.35 ns for the one slew miss of L16. It added 34 copies (3,721
+against 3,687), and sign-off's quick run (``--only slack,electrical,clocks``,
+``build/signoff/L18a``) found no clock pin over 150 ps at tt. The rest of the
+layout moved the wrong way, though:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 3 pins over; worst antload83/A 2.363 ns (at most 1.5)
+   fail capacitance/func/ss_100C_1v60: 1 pins over; worst clk_tap_delay_axi_clk_tree_trunk_net_6/X 513.8 fF (at most 330.5)
+   fail recovery/shift/ss_100C_1v60: -0.87208 ns (at least 0), axi_rst_n to u_memory.u_axi_reset_bridge.seen_rst_n
+   fail setup/func/ss_100C_1v60: -1.3916 ns (at least 0), gen_thread[2].u_queue.iq_count[4] to u_decode_out.source1[6]; 658 of 36291 endpoints miss
+
+The lighter copies made the core taps' trees come out differently, and the
+balancing step put its delay cells on the AXI clock's tap. The last of them
+drives the whole AXI tree (514 fF), which breaks the slew and load limits and
+delays the AXI registers behind the reset bridge's recovery. L16's slew miss
+at ``_43966_/A1`` did not come back, and the three slew misses are all on the
+AXI tree. Setup lost 0.13
+ns against L16. L18 was dropped, and its flow change is not committed. A
+load bound on the copies stays the right fix for the clock pins' slew, but it
+needs the AXI tap to take its delay ahead of a buffer that drives the tree,
+which was not tried.
+
 The insertion is 1.25 ns over the bound and the skew 0.48 ns over. The taps
 arrive about 2.5 ns after the port, and the tree builder's levels and the
 gate take the rest. Both bounds stay open and listed.

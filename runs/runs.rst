@@ -249,3 +249,13 @@ stand beside this table.
      - 0 (router)
      - 862,958 (routed)
      - *Clock tree*
+   * - L18: clock gate copies split by estimated load, routed repair to 1.35 ns of slew (dropped)
+     - L16's flow with both changes, not committed
+     - GDS, sign-off slack, clocks and electrical
+     - -1.872 (flow, the 4.0 ns port 1 address bound); sign-off -1.392
+     - -444 (flow)
+     - +0.107 (flow)
+     - 12,647 tracks
+     - 0 (router)
+     - n/a
+     - *Clock tree*
