@@ -304,11 +304,13 @@ The static IR-drop limit is 3% of the supply per rail, at a cell, counting
 each memory at 5 mW (full read rate). The drop inside the block and the drop
 in the chip's grid up to the block edge add, so the limit is split between
 the two levels. The *Cieza-IFU plan* gives the block 2% and leaves 1% to the
-chip. On layout L14, fed over the 86 met5 pins of each rail and nothing
-else, sign-off measured 1.36% on ``VPWR`` (24.5 mV) and 1.32% on ``VGND``
-(23.7 mV). The block stays within its share, and the chip keeps its 1%. The
-same run puts the block at 231.9 mW on the workload, an estimate because
-the memories have typical views only.
+chip. On layout L16, the base of release 1.0, fed over the 86 met5 pins of
+each rail and nothing else, the release's sign-off run measured 1.37% on
+``VPWR`` (24.7 mV) and 1.33% on ``VGND`` (24.0 mV). The block stays within
+its share, and the chip keeps its 1%. The same run puts the block at 233.4
+mW on the workload at tt, 134.8 mW of it in the memories (their views'
+clock-pin energy, 69.8 mW, and the 5 mW that the limits add for each), an
+estimate because the memories have typical views only.
 
 Scan
 ----
@@ -526,8 +528,7 @@ The two ECO revisions are scripts on the frozen routed database of the base
 views-eco2`` write their views as above. Macros, pins, grid and clock tree
 stay as they are, and each revision adds, resizes or moves at most 400
 instances. The table gives what differs from the base, measured on layout
-L14. ECO 2 exceeds its instance limit and has no routed layout, so its
-views are not written.
+L16.
 
 .. list-table:: Differences from the base revision
    :header-rows: 1
@@ -542,23 +543,31 @@ views are not written.
    * - behavior at the ports
      - configuration operations 4 and 5 set and clear a thread's no-fold bit
        (*Cieza-IFU interface*, ECO 1 revision)
-     - a resteer that hits and meets no granted write reaches decode one
-       cycle earlier (*Cieza-IFU interface*, ECO 2 revision)
+     - a resteer that hits reaches decode one cycle earlier unless a write
+       of its set's tag or a push holds it a cycle (*Cieza-IFU interface*,
+       ECO 2 revision)
    * - registers
      - six ``no_fold`` bits, on existing clock leaves and scan chains
-     - 37 new registers
+     - 17 new registers without a reset, on existing clock leaves and scan
+       chains
    * - instances added, resized or moved
-     - 109
-     - 856 after repair, over the limit of 400; not routed
+     - 111
+     - 228
    * - scan chain lengths
-     - six flops more over the core chains
-     - not built
+     - six flops more over the core chains (15,452 flops, shift passes)
+     - 17 flops more over the core chains (15,463 flops, shift passes)
    * - timing models
      - ``make views-eco1`` on the revision's layout
-     - not written
-   * - clock insertion delay, IR drop
+     - ``make views-eco2`` on the revision's layout
+   * - port 1 of the memories
+     - as the base
+     - reads in every cycle, so its power rises; not measured
+   * - clock insertion delay
      - as the base (the tree is frozen)
-     - not measured
+     - as the base (the tree is frozen)
+   * - IR drop, VPWR and VGND
+     - 1.39% and 1.35% (24.9 and 24.2 mV), release sign-off run
+     - 1.39% and 1.34% (25.0 and 24.0 mV), release sign-off run
 
 Protocol obligations
 --------------------

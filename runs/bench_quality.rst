@@ -68,6 +68,20 @@ failed through the starvation that ``d3b79b9`` removed (see Findings), not
 through a check of its own. The tests of ``212aa24`` and ``99712af`` catch
 22, 93 and 107.
 
+The release run of ``ea4e65e``, with the same RTL and bench as ``8602a93``,
+caught 30 of 30 over all modules and 20 of 20 in control logic. There the
+command set 91 aside by its rule, without proof, and drew another mutant in
+its place, where the run of ``8602a93`` had left 91 a survivor. The two runs
+differ only in how far the command's analysis of 91 got in its time::
+
+   PASS  mutants      2 of 2 items passed, 283 s
+           note: all: set aside by rule, without proof, and redrawn: 5, 17. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: control: set aside by rule, without proof, and redrawn: 91. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+The ECO 2 revision's bench now holds the test of design review E4, which
+fails on the frozen decode arbiter, so the command measures neither
+coverage nor mutants on that revision (``signoff/pending``).
+
 Survivors of the default draw
 -----------------------------
 

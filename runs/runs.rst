@@ -259,3 +259,13 @@ stand beside this table.
      - 0 (router)
      - n/a
      - *Clock tree*
+   * - release: ``make signoff`` in a clean clone, base and both revisions
+     - ``ea4e65e``
+     - GDS of all three, whole sign-off runs
+     - sign-off -1.2591 (base), -1.3385 (ECO 1), -2.5185 (ECO 2)
+     - -294.1 (base, sign-off)
+     - +0.094 (sign-off)
+     - 9,475 tracks (base)
+     - 0 (sign-off)
+     - 850,508 (base, sign-off)
+     - *Release sign-off*

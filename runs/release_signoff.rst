@@ -1,0 +1,145 @@
+Release sign-off
+================
+
+Layout L16 is the routed base of release 1.0 (RTL ``d3b79b9``). Its flow
+differs from L14's in the clock and reset trees (one inverter for each
+branch, run records *Clock tree* and *Reset distribution*), the gate copies
+of 12 registers, the reset trees' inner nets on the clock layers and eight
+rounds of routed repair. ``make signoff SIGNOFF_ARGS=--record`` builds the
+release in a clean clone with an empty ``build/``. It synthesizes the base
+and both revisions, lays out the base to GDS and writes its views, runs the
+project's own checks, lays out ECO 1 and ECO 2 on the base's routed
+database, and runs the sign-off command on each, writing
+``runs/signoff.csv``.
+
+Runs of the target
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Outcome
+   * - ``ece493b``
+     - Both ECO layouts failed. The checks and the two revisions' layouts ran
+       as parallel makes, and each make refreshes the base's stage digests,
+       so they collided. Commit ``71837f1`` runs them one after the other.
+   * - ``71837f1``
+     - The machine stopped during the three sign-off runs, so no verdict was
+       written.
+   * - ``454b9a7``
+     - The base's final DEF gave the same sign-off figures as layout L16
+       (setup -1.2591 ns at ``ex_thread[2]`` to ``u_fetch.fetch_pc[17]``, the
+       same slew pin and 74 slow clock pins). The three sign-off runs went
+       side by side with a layout trial, and the machine's 47 GB ran out:
+       the ECO 1 run was killed before its verdict. The other two runs were
+       stopped, and commit ``43f2082`` runs the sign-off command one run at
+       a time.
+   * - ``ea4e65e``
+     - Every step passed, and the three sign-off runs ended SIGNOFF OPEN with
+       every failing item listed. The base's final DEF is byte for byte that
+       of ``454b9a7`` and of the CI run of ``ea4e65e`` (sha256
+       ``934b4ee4...``), and its figures equal layout L16's.
+
+Results
+-------
+
+The run started at 14:48 and ended at 16:18 on 2026-12-21. The base took 12
+minutes from synthesis to GDS, and the revisions' GDS followed at 15:02 and
+15:12, during the base's sign-off run. Sign-off took 25 minutes on the base,
+28 on ECO 1 and 24 on ECO 2, DRC being about half of each run.
+
+.. list-table:: Sign-off, release run of ``ea4e65e``
+   :header-rows: 1
+
+   * - Figure
+     - Base (L16)
+     - ECO 1
+     - ECO 2
+   * - verdict
+     - OPEN, 27 checks pass
+     - OPEN, 27 checks pass
+     - OPEN, 23 checks pass
+   * - setup at ss, ``func``
+     - -1.2591 ns, 624 of 36,257 endpoints
+     - -1.3385 ns, 655 of 36,269
+     - -2.5185 ns, 761 of 36,279
+   * - hold, worst corner
+     - +0.094 ns
+     - +0.094 ns
+     - +0.093 ns
+   * - slew misses at ss
+     - 1 (``_43966_/A1``, 1.603 ns)
+     - 1, the same
+     - 2 (``rebuffer7152/A`` 1.782 ns, ``_43966_/A1`` 1.624 ns)
+   * - clock pins over 150 ps at tt
+     - 74, worst 170.63 ps
+     - 74, the same
+     - 86, worst 182.46 ps
+   * - instances changed (sign-off's count)
+     - n/a
+     - 111
+     - 221
+   * - bench
+     - 16 of 16 items
+     - 16 of 16 items
+     - 15 of 16, ``review_fetch`` fails at the E4 test
+   * - ``resteer_cycles``, ``decode_ipc``
+     - 6, 2.000
+     - 6, 2.000 (1.985 with a no-fold bit set)
+     - 5, 2.000
+   * - coverage, lines and branches
+     - 100%, 98.81%
+     - 100%, 98.82%
+     - not measured
+   * - mutants, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+     - not measured
+   * - IR drop, ``VPWR`` and ``VGND``
+     - 1.37%, 1.33%
+     - 1.39%, 1.35%
+     - 1.39%, 1.34%
+   * - power at tt on the workload
+     - 233.4 mW
+     - 234.6 mW
+     - 234.2 mW
+   * - DRC, LVS, antenna, routing, equivalence
+     - pass
+     - pass
+     - pass
+
+Each revision keeps the base's ports, pins, pin order, outline, clock tree
+and met5 grid (the ``frozen`` check passed on both). The lines of the base's
+run that did not pass::
+
+   OPEN  electrical   17 of 19 items passed, 167 s
+   OPEN  slack        47 of 48 items passed, 170 s
+           fail setup/func/ss_100C_1v60: -1.2591 ns (at least 0), ex_thread[2] to u_fetch.fetch_pc[17]$_DFFE_PN0P_/D; 624 of 36257 endpoints miss, by 294.1 ns in all
+   OPEN  clocks       14 of 16 items passed, 411 s
+   SIGNOFF OPEN cieza_ifu (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, levels, faults, record
+
+The ECO 2 run ends::
+
+   SIGNOFF OPEN cieza_ifu-eco2 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+The layout script counts 228 instances for ECO 2 and sign-off's ``frozen``
+comparison 221. Both stay under the limit of 400, and the difference was not
+examined. The revisions' own bench and equivalence targets (``make
+eco1-bench``, ``make eco1-equivalence`` and their twins) are not part of
+``make signoff`` and were not run in the release run. The mutants of the
+base and ECO 1 came out differently for 91 (set aside by the command's rule
+on the base, a survivor on ECO 1), as run record *Bench quality* explains.
+
+What failed or went unchecked
+-----------------------------
+
+* Setup, the one slew pin and the clock pins' slew miss on every revision,
+  and ECO 2 adds its own setup miss and slew pin. Every miss stands in
+  ``signoff/pending``.
+* The clock's insertion and skew bounds of the plan are judged by the
+  project's routed clock report, not by sign-off, and still miss (4.755 and
+  0.727 ns against 3.5 and 0.25 ns on L16).
+* DRC did not check density, and the memories are the kit's black boxes in
+  DRC and LVS.
+

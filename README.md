@@ -13,78 +13,88 @@ in sky130hd at 104 MHz, with 13 SRAM macros in a 4:1 strip.
 
 ![Routed layout](doc/images/routed_layout.png)
 
-The picture shows layout L14, the routed base of this release (flow of
-commit `a9a75e5`, RTL `d3b79b9`), drawn by `make readme-picture`, which also
-copies the global route's congestion map to `doc/images/congestion_map.png`.
-A whole sign-off run on it passes 27 checks and ended SIGNOFF FAIL, only
-because `signoff/pending` still held a row of the earlier layout that no
-longer failed. With the rows of this layout, a run of the three open checks
-(slack, clocks, electrical) finds every miss listed (run record *Second
-sign-off run*). The block is **not signed off**: setup, reset recovery,
-slew and the clock pins' slew still miss, and each miss stands in
-`signoff/pending` with its figure. Of the two ECO
-revisions, ECO 1 is laid out within its limit and ECO 2 is not.
+The picture shows layout L16, the routed base of this release (RTL
+`d3b79b9`), drawn by `make readme-picture`, which also copies the global
+route's congestion map to `doc/images/congestion_map.png`. `make signoff`
+from a clean checkout of commit `ea4e65e` rebuilt it, laid out both ECO
+revisions on it and ran the whole sign-off command on each (run record
+*Release sign-off*). The block is **not signed off**: setup, slew, the clock
+pins' slew and the clock bounds still miss, and each miss stands in
+`signoff/pending` with its figure. The verdicts are SIGNOFF OPEN for the
+base (27 checks pass), for ECO 1 (27 pass) and for ECO 2 (23 pass), with
+every failing item listed.
 
 ## Targets and results
 
-Base revision, layout L14, whole sign-off run (`--record`, figures in
-`runs/signoff.csv`) unless the row says otherwise.
+Base revision, layout L16, whole sign-off run of the release (`--record`,
+figures in `runs/signoff.csv`) unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 9.615 ns, slack >= 0 | `func` -2.124 ns, 643 of 36,253 endpoints (`ex_thread[2]` to a return-stack pointer); `shift` met | sign-off, L14 |
-| Reset recovery | slack >= 0 | `func` -0.486 ns, 119 of 1,130 endpoints; `shift` met | sign-off, L14 |
-| Hold, 50 ps uncertainty | slack >= 0 at every corner | met in both modes | sign-off, L14 |
-| Slew and load | Liberty's and the SDC's limits | 33 slew and 3 load misses at ss (none left on the memories' port 0 routes) | sign-off, L14 |
-| Clock pins' slew | 150 ps at tt | 117 of 15,446 pins over, worst 164.3 ps | sign-off, L14 |
-| Clock insertion and skew | at most 3.5 ns and 0.25 ns at ss (design review L3) | sign-off on the extracted routes: 5.80 ns insertion, 0.66 ns of skew, 0.38 ns at the port registers; placed: `clk` 5.14 ns mean with 0.44 ns of skew, `axi_clk` 4.94 ns (`make check-clocks`) | sign-off, L14; *Clock tree* |
-| Routing | no router violation, open or short; met1 to met4 | 0 violations, 0 antenna faults; global route 11,961 tracks over | sign-off, L14 |
-| DRC and LVS | clean | DRC: 0 markers of 236 rules (memories as black boxes); LVS: 12 of 12 items pass, 218,606 instances and 61,268 nets compared | sign-off, L14 |
-| Decode throughput on hits, six threads | >= 2.0 per cycle | 2.000 | bench `+test=workload`, sign-off L14 |
-| Resteer to decode on a hit | <= 7 cycles | 6 | bench `+test=workload`, sign-off L14 |
-| One thread on straight code | 2.0 per cycle | 1.992 | bench `+test=single`, sign-off L14 |
-| Fetch errors | reported, no endless refetch | fault group on `dec_fault`, tested with SLVERR and DECERR mid-traffic | bench `+test=fetch_fault`, sign-off L14 |
+| Core clock, setup at ss 1.60 V 100 C | 9.615 ns, slack >= 0 | `func` -1.259 ns, 624 of 36,257 endpoints (`ex_thread[2]` to `u_fetch.fetch_pc[17]`); `shift` met | sign-off, L16 |
+| Reset recovery and removal | slack >= 0 | met in both modes | sign-off, L16 |
+| Hold, 50 ps uncertainty | slack >= 0 at every corner | met in both modes | sign-off, L16 |
+| Slew and load | Liberty's and the SDC's limits | 1 slew miss at ss (1.603 ns against 1.5), no load miss | sign-off, L16 |
+| Clock pins' slew | 150 ps at tt | 74 of 15,446 pins over, worst 170.6 ps | sign-off, L16 |
+| Clock insertion and skew | at most 3.5 ns and 0.25 ns at ss (design review L3) | extracted routes: `clk` 4.755 ns latest, 0.727 ns of skew with the memory pins (0.585 ns over the registers), `axi_clk` skew 0.050 ns (`make check-clocks-routed`); sign-off: 4.71 ns insertion, 0.52 ns of skew, 0.30 ns at the port registers | clock report and sign-off, L16; *Clock tree* |
+| Routing | no router violation, open or short; met1 to met4 | 0 violations, 0 antenna faults; global route 9,475 tracks over after its first pass | sign-off, L16 |
+| DRC and LVS | clean | DRC clean (236 KLayout rules, 0 markers, density not checked), LVS clean (220,786 instances, 62,491 nets, 591 ports); the memories are the kit's black boxes | sign-off, L16 |
+| Decode throughput on hits, six threads | >= 2.0 per cycle | 2.000 per cycle | bench `+test=workload`, sign-off L16 |
+| Resteer to decode on a hit | <= 7 cycles | 6 cycles | bench `+test=workload`, sign-off L16 |
+| One thread on straight code | 2.0 per cycle | 1.992 per cycle | bench `+test=single`, sign-off L16 |
+| Fetch errors | reported, no endless refetch | fault group on `dec_fault`, tested with SLVERR and DECERR mid-traffic | bench `+test=fetch_fault`, sign-off L16 |
 | Size | about 75,000 cells, `THREADS` 2 to 6 | 42,373 cells at `THREADS` = 6, the highest accepted | synthesis of `d3b79b9` |
 | Outline | 4:1, fixed at RTL freeze from 54% starting utilization | core 4,700.28 x 1,175.04 um, die 4,720.52 x 1,196.80 um (5,649,518 um2, the locked limit is 5,649,600) | *Cieza-IFU plan*, Floorplan |
-| Static IR drop | <= 3% per rail, 5 mW per macro | VPWR 1.36%, VGND 1.32%, fed only over the 86 met5 pins of each rail on the short edges | sign-off, L14 |
-| Power on the workload | no target | 231.9 mW at the typical corner, of which 134.8 mW in the memories: 69.8 mW from their views on the workload's activity and 65.0 mW that the sign-off adds as 5 mW for each of the 13 at full read rate (estimates) | sign-off, L14 |
-| Coverage | 90% of lines and branches | 100% of lines (879), 98.81% of branches (332 of 336) | sign-off, L14 |
-| Mutants caught | 85% of all, 70% in control | 29 of 30 (96.7%), 17 of 20 in control (85%) | sign-off, L14 |
-| Equivalence of the routed netlist | proved | equivalent, register by register | sign-off `equiv`, L14; CI |
-| ECO 2 room on the base | >= 0.3 ns at ss | +1.41 ns | `reports/final.rpt` of L14 |
+| Static IR drop | <= 3% per rail, 5 mW per macro | `VPWR` 1.37% (24.7 mV), `VGND` 1.33% (24.0 mV), fed over the 86 met5 strap ends of each rail | sign-off, L16 |
+| Power on the workload | no target | 233.4 mW at tt: 98.6 mW in the cells (46.3 mW of it in the clock tree) and 134.8 mW in the 13 memories. The memories' views charge 13.8 pJ on every edge of each port's clock of a 2 KB memory (5.74 mW each at 104 MHz, 3.99 and 3.91 mW for the 1 KB ones), 69.8 mW in all, and the sign-off limits add 5 mW for each memory on top (65 mW) | sign-off, L16 |
+| Coverage | 90% of lines and branches | 100% of lines (879 of 879), 98.81% of branches (332 of 336) | sign-off, L16 |
+| Mutants caught | 85% of all, 70% in control | 30 of 30 over all modules, 20 of 20 in control logic; 5 and 17 set aside by the command's rule, and 91 set aside by the same rule without proof in this run | sign-off, L16 |
+| Equivalence of the routed netlist | proved | routed netlist equal to synthesis at 402 outputs, 15,446 registers and 738 memory inputs, with `scan_en` and `test_mode` at 0; synthesis equal to the RTL (`rtl`) | sign-off `equiv`, L16; CI |
+| ECO 2 room on the base | >= 0.3 ns at ss | -1.08 ns (+0.06 ns on L14); the +1.41 ns given for L14 before came from a session whose extraction did not reach the timer | `reports/final.rpt` of L16 |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 ### ECO revisions
 
+Both revisions are laid out by `make` on the base's routed layout and signed
+off with their own configurations in the same release run.
+
 | | ECO 1: no-fold bit | ECO 2: restart in the resteer's cycle |
 |---|---|---|
-| Bench on the patched RTL | 12 of 12 runs, `decode_ipc` 2.000 (1.985 with one thread's bit set) | 12 of 12 runs; `resteer_cycles` 6, the base's figure, since the workload's worst resteer meets a granted write and waits a cycle |
-| Equivalence, synthesized netlist to patched RTL | equivalent | equivalent |
-| Layout on L14 | 109 instances changed (limit 400), 0 router violations, 0 antenna nets | 856 instances after repair, over the limit; not routed |
-| Sign-off | whole run: 27 checks pass, DRC (0 markers) and LVS (12 of 12), frozen ports, pins, outline, clock tree and grid, goals (109 instances of 400) among them; open and listed: setup -2.351 ns, recovery -0.669 ns, 33 slew and 3 load misses, 117 slow clock pins, the base's classes; the record check fails, because no run with `--record` has written the revision's figures | not run |
+| Bench on the patched RTL | sign-off bench 16 of 16 items; `decode_ipc` 2.000, 1.985 with one thread's bit set, `resteer_cycles` 6; 100% of lines, 98.82% of branches, mutants 30 of 30 and 19 of 20 in control (91 survives) | sign-off bench 15 of 16 items: `run/test=review_fetch` fails at the resteer-order test of design review E4, as listed; `decode_ipc` 2.000, `resteer_cycles` 5 (goal at most 5); coverage and mutants cannot be measured while that run fails |
+| Equivalence, routed netlist to patched RTL | equal (`equiv`: routed to synthesized netlist; `rtl`: synthesized netlist to patched RTL) | equal (`equiv` and `rtl`, as for ECO 1) |
+| Layout on L16 | 111 instances changed (limit 400), 0 router violations, 0 antenna nets | 228 instances changed by the layout script's count, 221 by sign-off's (limit 400), 0 router violations, 0 antenna nets |
+| Sign-off | SIGNOFF OPEN, 27 checks pass; setup -1.3385 ns on 655 endpoints (`ex_thread[2]` to `u_fetch.fetch_pc[17]`), the base's slew pin and 74 clock pins; IR 1.39% and 1.35%, 234.6 mW | SIGNOFF OPEN, 23 checks pass; setup -2.5185 ns on 761 endpoints (`u_memory.u_axi_up_sync.q` to `u_fetch.f1_own[1]`), 2 slew pins, 86 clock pins over 150 ps (worst 182.5 ps), the E4 test in bench and gate-level runs, coverage and mutants; IR 1.39% and 1.34%, 234.2 mW |
 
 ## What is open
 
-- Setup misses by 2.124 ns at ss on 643 endpoints, mostly the late resteer
-  paths from the `ex_` inputs and the decode choice across the spine. The
-  clock structure of the plan cut the clock's skew from the stock tree's, but
-  0.44 ns remain on placed wires and the insertion stays near 5 ns at ss,
-  against the plan's bounds of 0.25 and 3.5 ns (run record *Clock tree*).
-- Reset recovery misses by 0.486 ns: the reset H-tree's buffers drive up to
-  0.78 pF a stage (*Reset distribution*).
-- 33 nets break the slew limit and 117 clock pins the 150 ps limit at tt,
-  behind gate copies of 16 registers.
-- Global routing overflows by 11,961 tracks before detailed routing, which
-  ends clean. The placement is bistable, and the placer's seed keeps the
-  queue entries at the east end (*Placement of the fetch-fault netlist*).
-- ECO 2 needs 856 instances where 400 are allowed, and its logic must shrink
-  before it can be laid out (*ECO layout*). Its workload figure
-  `resteer_cycles` stays at the base's 6, because the worst resteer waits a
-  cycle for a granted write, so the revision does not yet show its gain.
-- The decode port serves restarting threads round-robin where the interface
-  asks for resteer order, so two resteers with a held decode offer can miss
-  the 7-cycle bound (design review E4). No test covers it.
+- Setup misses by 1.259 ns at ss on 624 endpoints: the resteer paths from
+  the `ex_` inputs and `dec_ready` into the fetch addresses, queues and
+  decode choice across the spine, and the decode choice's deep logic. Each
+  input path loses 0.4 to 0.6 ns to the derated clock insertion. Three
+  attempts are recorded without closure (clock structure, placement by wire
+  length, routed repair rounds).
+- The clock's insertion (4.755 ns) and skew (0.727 ns) at ss miss the plan's
+  bounds of 3.5 and 0.25 ns. The memory clock pins come out up to 0.5 ns
+  early on the extracted routes, and padding them on the global route did
+  not help (layout L17, run record *Clock tree*).
+- 74 clock pins exceed 150 ps at tt, behind gate copies whose 75 um squares
+  hold too much wire; one net breaks the slew limit.
+- Global routing overflows by 9,475 tracks after its first pass and 14,287
+  after repair, before detailed routing, which ends clean.
+- The room for ECO 2 on the base is -1.08 ns against the 0.3 ns asked, and
+  ECO 2's own routed setup is -2.519 ns; both revisions carry the base's
+  misses.
+- The decode port serves restarting threads round-robin where the ECO 2
+  section of the interface asks for resteer order, so two resteers with a
+  held decode offer can miss their bound (design review E4). The ECO 2
+  bench's test of it fails, so the revision's bench and gate-level runs miss
+  and its coverage and mutants cannot be measured. The review of the revised
+  ECO 2 patch (rows E10 to E16) changed the documents only.
+- Mutant 91 (the lock write's urgent flag without a reset) survives. It
+  changes no output, since every input that could read it is held by the
+  same reset, but the sign-off command's prover did not settle it in its
+  time (run record *Bench quality*). New tests catch mutants 22, 93 and 107.
 
 Each miss stands in `signoff/pending` with its figure. The review table is
 the *Cieza-IFU design review* in `doc/`, and the run table is *Runs* in
@@ -100,23 +110,24 @@ The test command is
 which `.ci/run` calls. It builds the run-time memory views, runs the
 sign-off command's lock, design, bench, coverage and mutant checks, then
 synthesis and the layout at full size through detailed routing to GDS, the
-floorplan check, the sign-off command's early check on the placed design, its
-sdc, constrained, macros, grid, routing and slack checks on the routed
-layout, and the equivalence check of the routed netlist. A sign-off item that
-fails passes CI only if `signoff/pending` lists it. At commit `b569329` it
-passed all 8 steps in a fresh clone with an empty HOME, in 62 minutes beside
-other runs (42 of them in the layout), and the layout that it built has the
-same final DEF as layout L14, so the whole sign-off run above stands for a
-clean checkout. `make signoff` itself, which now also lays out and signs off
-both ECO revisions, has not been run from a clean checkout, and the release is
-not tagged.
+floorplan check, the clock report's bounds on the routed layout, the
+sign-off command's early check on the placed design, its sdc, constrained,
+macros, grid, routing and slack checks on the routed layout, and the
+equivalence check of the routed netlist. A sign-off item, floorplan item or
+clock bound that fails passes CI only if `signoff/pending` lists it. At
+commit `ea4e65e` it passed all 9 steps in a fresh clone with an empty HOME,
+in 25 minutes beside the release run (13 of them in the layout), and the
+layout that it built has the same final DEF as the release run's base
+(sha256 `934b4ee4...`).
 
     make signoff
 
 rebuilds the block from a clean checkout to GDS, writes the hand-off views,
 runs the project's own checks (`make checks`: scan shift through every chain,
-four-state reset, clock arrival and the design targets) and then the whole
-sign-off command. `make views` writes the GDS, abstract LEF, Liberty models
+four-state reset, clock arrival and the design targets), lays out both ECO
+revisions on the routed base, and runs the whole sign-off command on the
+base and then on each revision, one run at a time. `make check-clocks-routed` gives the
+clock report on the extracted routes at ss, tt and ff. `make views` writes the GDS, abstract LEF, Liberty models
 at ss, tt and ff, netlists with and without supplies, SPEF per corner and SDC
 per mode; the LEF and Liberty are committed in `views/`. The ECO revisions
 build with `make eco1-gds`, `make eco2-gds`, `make eco1-bench`,
