@@ -201,6 +201,57 @@ load bound on the copies stays the right fix for the clock pins' slew, but it
 needs the AXI tap to take its delay ahead of a buffer that drives the tree,
 which was not tried.
 
+Layouts L19 and L20 took L18's load bound and slew margin and moved the
+AXI tap's delay cells. L19 placed each delay cell among its loads, so that
+the trunk's last inverter drove the long wire. L20 kept the cells at the
+driver and, where a tap needs more than 0.5 ns, put a ``clkbuf_16`` behind
+them to drive the tap's loads. Quick sign-off runs (``--only
+slack,electrical,clocks``, ``build/signoff/L19a`` and ``L20a``) against
+L16's release figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L16 (release)
+     - L19
+     - L20
+   * - setup at ss, ``func``
+     - -1.2591 ns, 624 endpoints
+     - -1.3183 ns, 629
+     - -1.4373 ns, 657
+   * - recovery at ss, ``shift``
+     - met
+     - -0.163 ns, 2 endpoints
+     - -0.092 ns, 2 endpoints
+   * - slew and load misses at ss
+     - 1
+     - 0
+     - 0
+   * - clock pins over 150 ps at tt
+     - 74, worst 170.6 ps
+     - 0
+     - 4, worst 206.0 ps
+   * - ECO 2 room (flow report)
+     - -1.084 ns
+     - -0.478 ns
+     - -0.030 ns
+
+Both cleared the slew and load misses. In L19 the AXI tap's four cells took
+3.61 ns at sign-off in ``shift`` (the first, at the far end of the trunk's
+wire, 1.72 ns), where the clock tree stage had estimated 1.76 ns for them
+on placed wires, so the AXI registers' mean arrival in
+``shift`` came out at 6.28 ns against the core's 4.6 ns. The reset input
+``axi_rst_n``, whose budget counts from that mean, then missed recovery at
+the core clock's AXI reset bridge by 0.163 ns. L20 brought that to -0.092 ns
+but left four clock pins at up to 206 ps, which were not examined. Setup
+lost 0.06 and 0.18 ns. The room for ECO 2 grew in both, to within 0.03 ns of
+zero on L20, for reasons not yet traced. Neither change went into the flow,
+since each would trade the release's setup and recovery for the slew
+items, and no release run was made of them. Balancing the AXI tap on the
+extracted routes, and finding where L20's room for ECO 2 comes from, are the
+next steps.
+
 The insertion is 1.25 ns over the bound and the skew 0.48 ns over. The taps
 arrive about 2.5 ns after the port, and the tree builder's levels and the
 gate take the rest. Both bounds stay open and listed.

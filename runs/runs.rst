@@ -259,6 +259,26 @@ stand beside this table.
      - 0 (router)
      - n/a
      - *Clock tree*
+   * - L19: L18 with the tap delay cells placed among their loads (dropped)
+     - L16's flow with the changes, not committed
+     - GDS, sign-off slack, clocks and electrical
+     - -1.445 (flow, the 4.0 ns port 1 address bound); sign-off -1.318, shift recovery -0.163
+     - -349 (flow)
+     - +0.101 (flow)
+     - 10,007 tracks
+     - 0 (router)
+     - n/a
+     - *Clock tree*
+   * - L20: L18 with a strong buffer behind the tap delay cells (dropped)
+     - L16's flow with the changes, not committed
+     - GDS, sign-off slack, clocks and electrical
+     - -1.381 (flow, the 4.0 ns port 1 address bound); sign-off -1.437, shift recovery -0.092
+     - -424 (flow)
+     - +0.101 (flow)
+     - 11,128 tracks
+     - 0 (router)
+     - n/a
+     - *Clock tree*
    * - release: ``make signoff`` in a clean clone, base and both revisions
      - ``ea4e65e``
      - GDS of all three, whole sign-off runs
