@@ -79,7 +79,12 @@ off with their own configurations in the same release run.
   early on the extracted routes, and padding them on the global route did
   not help (layout L17, run record *Clock tree*).
 - 74 clock pins exceed 150 ps at tt, behind gate copies whose 75 um squares
-  hold too much wire; one net breaks the slew limit.
+  hold too much wire; one net breaks the slew limit. Layouts L18 to L20,
+  made after the release, split the copies by estimated load and held the
+  routed repair to 1.35 ns of slew. L19 cleared both, and L20 brought the
+  room for ECO 2 to -0.03 ns, but each of the three lost setup (by 0.06 to
+  0.18 ns) and missed recovery in `shift` at the AXI reset bridge, so none
+  went into the flow (run record *Clock tree*).
 - Global routing overflows by 9,475 tracks after its first pass and 14,287
   after repair, before detailed routing, which ends clean.
 - The room for ECO 2 on the base is -1.08 ns against the 0.3 ns asked, and
