@@ -320,3 +320,62 @@ ECO 1 on L16 changed 111 instances (6 registers, 32 cells copied), with 0
 router violations and 0 antenna nets, and -1.388 ns through its changed
 pins. Sign-off's slack check reads -1.339 ns, the base's paths from the
 ``ex_`` inputs with the revision's six flops on their buffers.
+
+Resteer order in ECO 2
+----------------------
+
+Design review row E4 asks that restarting threads reach decode in the order
+of their resteers, where the decode output's arbiter serves them
+round-robin, and the ECO 2 bench's ``+test=review_fetch`` fails on that
+rule. We tried to add the order to the ECO 2 patch alone, on the released
+base (layout L16), with every version confined to
+``rtl/ifu_decode_out.sv``.
+
+The order is kept in 15 flops, one for each pair of threads. A pair's bit
+is set when the higher-numbered thread is resteered and cleared when the
+lower one is, which works because ``resteer`` is one-hot (it is decoded
+from the single ``ex_thread``). The bits need no reset, since a bit is read
+only while both threads restart, and the later of their two resteers has
+written it by then. The oldest thread among the next cycle's restarting
+candidates then overrides the round-robin pick whenever there is one. The
+last version passed ``make eco2-bench`` with 12 of 12 runs, the E4 test
+included (``resteer_cycles`` 5, ``decode_ipc`` 2.000), and ``make
+eco2-equivalence``. The bench monitor that checked the order on
+``review_fetch``, ``workload`` and ``stress`` seeds 1 to 6 was a scratch
+copy and is not part of the bench.
+
+None of the versions fits the limit of 400 instances. The order logic sits
+on the decode choice's late paths, and the layout script's repair spent
+hundreds of buffers and resizes on ``u_decode_out.source0[6]`` before it
+stopped at the limit. No version reached routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Cells to copy
+     - Layout on L16
+   * - released ECO 2
+     - 165, 17 registers
+     - 228 instances, -2.458 ns after repair
+   * - order overrides the first and second choices after round-robin
+     - 441
+     - 473 instances at the first count, stopped
+   * - one order evaluation, this cycle's resteer masked first
+     - 260
+     - -5.950 ns before repair, -2.980 ns after; 669 instances, stopped
+   * - one evaluation per load case, empty load after a resteer of the pick
+     - 304
+     - -6.572 ns before repair, -2.231 ns after (340 buffers, 540 resizes);
+       816 instances, stopped
+   * - the same, with the pick masked by this cycle's resteer (bench 12 of 12)
+     - 433
+     - not laid out
+
+The cell counts come from the layout script's difference step run by hand
+against the released routed netlist, since ``make eco2-cells`` counts only
+the net change. Small changes of the decode logic also moved the fetch
+side's copy by about 40 cells between syntheses. An order that fits would
+have to be computed a cycle ahead from registers and applied at the last
+gate of the choice, which was not tried. The E4 test stays a listed miss of
+ECO 2, and the base's round-robin stays as row E4 states it.
