@@ -46,6 +46,43 @@ puts "core clock tree: [llength $trunk_buffers] buffers to [llength $taps] taps"
 # builder then balances each gate's delay against the free registers.
 set gate_master [[ord::get_db] findMaster $clock_gate_copy_master]
 set gate_copies 0
+set load_peak 0.0
+
+# Estimated load of a copy (fF): the registers' clock pins at the typical
+# corner and a spanning tree of their places as the wire
+proc copy_load {sinks} {
+  set dbu $::dbu
+  set load 0.0
+  set points {}
+  foreach sink $sinks {
+    set master [[[$sink getInst] getMaster] getName]
+    set pin [lindex [get_lib_pins */$master/[[$sink getMTerm] getName]] 0]
+    set load [expr {$load + 1000.0 * [get_property $pin capacitance]}]
+    lassign [[$sink getInst] getLocation] x y
+    lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set reached [list [lindex $points 0]]
+  set left [lrange $points 1 end]
+  set length 0.0
+  while {[llength $left]} {
+    set best -1
+    set best_length 0.0
+    for {set index 0} {$index < [llength $left]} {incr index} {
+      lassign [lindex $left $index] x y
+      foreach point $reached {
+        set step [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best < 0 || $step < $best_length} {
+          set best $index
+          set best_length $step
+        }
+      }
+    }
+    lappend reached [lindex $left $best]
+    set left [lreplace $left $best $best]
+    set length [expr {$length + $best_length}]
+  }
+  return [expr {$load + $::gate_copy_wire_load * $length}]
+}
 foreach iterm $clock_sinks {
   set inst [$iterm getInst]
   if {![string match $clock_gate_master [[$inst getMaster] getName]]} {
@@ -71,11 +108,22 @@ foreach iterm $clock_sinks {
   dict for {column members} $columns {
     set members [lsort -real -index 0 $members]
     set parts [expr {int(ceil(double([llength $members]) / $gate_copy_registers))}]
-    set size [expr {int(ceil(double([llength $members]) / $parts))}]
-    for {set part 0} {$part < $parts} {incr part} {
-      set sinks [lmap member [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
-        lindex $member 1
-      }]
+    while {1} {
+      set size [expr {int(ceil(double([llength $members]) / $parts))}]
+      set groups {}
+      for {set part 0} {$part * $size < [llength $members]} {incr part} {
+        lappend groups [lmap member [lrange $members [expr {$part * $size}] \
+          [expr {($part + 1) * $size - 1}]] {lindex $member 1}]
+      }
+      set heaviest [tcl::mathfunc::max {*}[lmap sinks $groups {copy_load $sinks}]]
+      if {$heaviest <= $gate_copy_load || $size == 1} {
+        break
+      }
+      incr parts
+    }
+    set load_peak [expr {max($load_peak, $heaviest)}]
+    for {set part 0} {$part < [llength $groups]} {incr part} {
+      set sinks [lindex $groups $part]
       set sum_x 0
       set sum_y 0
       foreach sink $sinks {
@@ -115,7 +163,7 @@ foreach iterm $clock_sinks {
     }
   }
 }
-puts "$gate_copies clock gate copies"
+puts [format "%d clock gate copies, heaviest estimate %.1f fF" $gate_copies $load_peak]
 
 # Each memory's clock pins hang on the tap of their stretch, and the tree
 # builder balances them with the registers.

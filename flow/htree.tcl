@@ -231,11 +231,13 @@ proc balance_taps {block taps reference cells tolerance parasitics} {
         }
         [$delay findITerm A] connect $tap
         [$delay findITerm X] connect $out
+        set anchor [lindex $loads 0]
         foreach iterm [$tap getITerms] {
           if {[$iterm isOutputSignal]} {
-            $delay setLocation {*}[[$iterm getInst] getLocation]
+            set anchor $iterm
           }
         }
+        $delay setLocation {*}[[$anchor getInst] getLocation]
         $delay setPlacementStatus PLACED
         {*}$parasitics
         set later [tap_arrival $names]
@@ -262,14 +264,20 @@ proc balance_taps {block taps reference cells tolerance parasitics} {
 }
 
 # The trees' taps in a built database: the leaves of the core clock's
-# H-tree and the end of the AXI clock's trunk
+# H-tree, and the AXI clock's port net. The AXI clock takes its delay cells
+# ahead of its trunk's root, where they drive one inverter. At the trunk's
+# end on layout L18 the last of them drove the AXI tree itself (514 fF,
+# 2.36 ns of slew), and among the loads on layout L19 they took 3.61 ns at
+# sign-off against 1.76 ns estimated.
 proc clock_taps {block} {
   set taps [dict create]
   foreach net [$block getNets] {
-    if {[regexp {^clk_tree_([we]+)_net$} [$net getName]] || [$net getName] eq "axi_clk_tree_trunk_net"} {
+    if {[regexp {^clk_tree_([we]+)_net$} [$net getName]]} {
       dict set taps [$net getName] $net
     }
   }
+  set axi_net [[$block findBTerm $::axi_clock_port] getNet]
+  dict set taps [$axi_net getName] $axi_net
   set depth [tcl::mathfunc::max {*}[lmap name [dict keys $taps] {
     expr {[regexp {^clk_tree_([we]+)_net$} $name - side] ? [string length $side] : 0}
   }]]

@@ -221,6 +221,13 @@ proc eco2_room {block memories input_ns select_ns capture_ns} {
 
   set worst {}
   dict for {wrapper inst} $memories {
+    set fed 0
+    foreach pattern $::eco2_memories {
+      set fed [expr {$fed || [string match $pattern $wrapper]}]
+    }
+    if {!$fed} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set name [[$iterm getMTerm] getName]
       if {![string match addr1* $name] && $name ne "csb1"} {

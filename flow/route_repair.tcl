@@ -43,6 +43,10 @@ if {$violations > 0} {
     [route_overflow $report_dir/route_repair_drc.rpt] left"
 }
 
+# Sign-off's extraction read 1.603 ns at one input of layout L16 where this
+# stage read under the Liberty's 1.5 ns, so the routed repairs keep a margin.
+set_max_transition 1.35 [current_design]
+
 extract_parasitics -ext_model_file $rcx_file
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

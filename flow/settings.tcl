@@ -266,9 +266,15 @@ set clock_gate_master sky130_fd_sc_hd__sdlclkp_*
 # this side (um), drive their registers directly. With 16 a copy, sign-off
 # read up to 164 ps of clock slew at tt on layout L14 against its 150 ps;
 # a sdlclkp_4 edge reaches 150 ps near 48 fF, about 12 registers and wire.
+# With 12 a copy, layout L16 still had 74 pins over, the worst behind 11
+# registers on 192 um of wire (54 fF, 0.18 fF/um of routed wire). A copy
+# is therefore also split until its estimated load (fF) stays under the
+# bound, which leaves 8 fF for detours and later moves.
 set clock_gate_copy_master sky130_fd_sc_hd__sdlclkp_4
 set gate_copy_span 75
 set gate_copy_registers 12
+set gate_copy_load 40.0
+set gate_copy_wire_load 0.18
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size 20
@@ -308,6 +314,12 @@ set path_count 5
 # 5.2 ns input delay.
 # At the pin it must leave the core clock's setup uncertainty and the
 # memory's 0.103 ns setup with its 10% derate.
+# The counters read in F2 from an address of their own (f2_pc and the branch
+# history), so the revision's select reaches the port 1 pins of the tags,
+# data and target-address cache alone. Layouts up to L20 counted the
+# counters too, and their trunk from u_lookup.f2_pc set the figure (-1.084 ns
+# on L16, where the F0-addressed memories had +0.574 ns).
+set eco2_memories {u_tag_* u_data_* u_tac_*}
 set eco2_input_ns 5.2
 set eco2_select_ns 1.42
 set eco2_capture_ns 0.402

@@ -103,6 +103,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   set before_repair [net_pins $block]
   global_route -start_incremental
   keep_base $before 1
+  set_max_transition 1.35 [current_design]
   repair_design
   if {$setup_slack < 0} {
     repair_timing -setup
