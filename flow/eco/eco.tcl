@@ -103,6 +103,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   set before_repair [net_pins $block]
   global_route -start_incremental
   keep_base $before 1
+
+  # The base's cells are locked through the repair as well. On layout L21
+  # the setup repair moved a clock trunk inverter of the base by one site,
+  # which the frozen clock tree does not allow.
+  set locked [lock_base_cells $base_cells]
   set_max_transition 1.35 [current_design]
   repair_design
   if {$setup_slack < 0} {
@@ -110,7 +115,6 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   repair_timing -hold -hold_margin $hold_margin
   keep_base $before 0
-  set locked [lock_base_cells $base_cells]
   detailed_placement
   unlock_cells $locked
   global_connect
