@@ -343,11 +343,12 @@ were.
        address and select 4.0 ns, which builds the trunks to the revision's
        time, and ECO 2's select is the last gate before them. Every placed
        and routed report prints the room left for the revision's decode and
-       select (1.42 ns after the input): +0.06 ns on layout L14 and
-       -1.08 ns on layout L16, on the extracted routes. The figure counts
-       the trunk from the base's last gate and the revision's decode on
-       ideal wires, so the ECO 2 layout gives the real slack. The row stays
-       open, since the room is short of 0.3 ns.
+       select (1.42 ns after the input), over the memories that the F0
+       address feeds: +0.574 ns on layout L16 and +0.389 ns on layout L21,
+       on the extracted routes. The figure counts the trunk from the base's
+       last gate and the revision's decode on ideal wires, so the ECO 2
+       layout gives the real slack, and there the revision's own path
+       misses by 1.817 ns on L16. The row stays open for that miss.
      - ``ECO 2 room`` in ``reports/final.rpt``; run record *ECO layout*
    * - L3
      - The clock reached the registers 5 to 8 ns after the port at the slow
@@ -523,7 +524,10 @@ eco1-bench``, ``make eco2-bench``).
        instances, because the base builds it. Hold padding on ``ex_``
        inputs goes on the short branches after the fork, never at the
        pin.
-     - ``ECO 2 room`` on layout L14: +0.06 ns; on layout L16: -1.08 ns.
+     - ``ECO 2 room`` over the F0-addressed memories: +0.574 ns on
+       layout L16, +0.389 ns on layout L21 (the counters, read in F2,
+       had set -1.08 ns on L16). The routed ECO 2 of the release misses
+       by 1.817 ns on this path (run record *Clock tree*).
        ``make eco2-path`` on the revision's synthesized netlist, with ideal
        wires, puts the pin 1.87 ns after ``ex_thread[1]``, of which 1.26 ns
        is the select's last gate driving 12 pins without a buffer

@@ -489,10 +489,16 @@ The trunk from the final F0 mux to the farthest address pin took 3.09 ns and
 the mux itself 0.77 ns, which leaves about 0.2 ns of the ECO 2 window for the
 resteer decode and the added mux. The layout's constraints therefore ask
 4.0 ns of every path to the port 1 address and select, and every report
-prints the room left for the revision. On the extracted routes it is
-+0.06 ns on layout L14 and -1.08 ns on layout L16, short of the 0.3 ns that
-the design review asked. The +1.41 ns printed for L14 before came from a
-session whose extraction did not reach the timer.
+prints the room left for the revision. The counters are left out of it,
+because they are read in F2 from an address of their own. On the extracted
+routes the room is +0.574 ns on layout L16 and +0.389 ns on layout L21,
+against the 0.3 ns that the design review asked. It rests on the
+revision's decode and select taking 1.42 ns, their time with ideal wires.
+On the routed ECO 2 of the release they took 3.78 ns from the pin, and the
+revision's own path to the port 1 address missed by 1.817 ns, so the room
+holds only for a revision whose select is placed and sized as the estimate
+assumes. The figures printed before L21 (+0.06 ns on L14, -1.08 ns on L16)
+were set by the counters' trunk from a register.
 
 All inputs have a minimum external delay of 0 ns. Hold at the port registers
 then asks for input delay equal to the clock's insertion delay there. Setup

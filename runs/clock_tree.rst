@@ -252,6 +252,70 @@ items, and no release run was made of them. Balancing the AXI tap on the
 extracted routes, and finding where L20's room for ECO 2 comes from, are the
 next steps.
 
-The insertion is 1.25 ns over the bound and the skew 0.48 ns over. The taps
-arrive about 2.5 ns after the port, and the tree builder's levels and the
+Delay cells ahead of the AXI trunk (layout L21)
+-----------------------------------------------
+
+The AXI clock's taps had taken their delay cells at the trunk's end, where
+the last cell drove either the AXI tree (L18) or the trunk's long wire (L19).
+Layout L21 keeps L18's load bound and slew margin and puts the AXI clock's
+delay cells on its port net instead, ahead of the trunk's root inverter,
+so each cell drives only the next one and the last drives the root's input.
+The core taps keep theirs, which drive the tree builder's top buffer a few
+microns away. The clock tree stage padded the AXI registers from 2.525 to
+4.359 ns with 17 cells in all, and the global route's balance from 4.662 to
+5.630 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L16 (release)
+     - L21
+   * - setup at ss, ``func`` (sign-off)
+     - -1.2591 ns, 624 endpoints, -294.1 ns in all
+     - -1.3347 ns, 622 endpoints, -278.6 ns in all
+   * - recovery and hold (sign-off)
+     - met, hold +0.094 ns
+     - met in both modes, hold +0.091 ns
+   * - slew and load misses at ss (sign-off)
+     - 1
+     - 0
+   * - clock pins over 150 ps at tt (sign-off)
+     - 74, worst 170.6 ps
+     - 0
+   * - ``clk`` insertion and skew at ss (routed clock report)
+     - 4.755 ns, 0.727 ns
+     - 4.962 ns, 0.450 ns
+   * - memory clock pins against the register mean
+     - up to 0.503 ns early
+     - up to 0.240 ns early
+   * - ``axi_clk`` mean and skew at ss
+     - skew 0.050 ns
+     - 5.095 ns, 0.075 ns
+   * - ECO 2 room (flow report)
+     - -1.084 ns (counters included), +0.574 ns (F0-addressed memories)
+     - +0.389 ns (F0-addressed memories)
+
+The sign-off figures come from a run with ``--only
+slack,electrical,clocks`` (``build/signoff/L21a``), and the clock figures
+from ``make check-clocks-routed``. The worst setup path moved to the
+decode choice (``gen_thread[0].u_queue.iq_head[1]`` to
+``u_decode_out.source1[6]``). The clock's insertion grew by 0.21 ns with
+the lighter gate copies, and the skew fell because the memory pins now lie
+closer to the registers. Both bounds still miss. L21 went into the flow.
+
+The room for ECO 2 had counted the counters' port 1 address, which is read
+in F2 from ``u_lookup.f2_pc`` and the branch history and never carries the
+revision's select. Their trunk from a register set the figure on every
+layout up to L20. The report now takes the tags, data and target-address
+cache alone, on which L16 leaves +0.574 ns. The estimate allows the
+revision's decode and select 1.42 ns after the input delay, from its netlist
+with ideal wires. On the routed ECO 2 of the release, the same path
+(``ex_thread[1]`` to ``u_tac_lo.u_macro/addr1[5]``, flow's extraction,
+``func`` constraints) reaches the pin 5.22 ns after the input's 9.977 ns,
+through 3.78 ns of input buffers, decode and select, and misses by 1.817 ns,
+so the estimate is far too kind to the revision's own cells.
+
+On L21 the insertion is 1.46 ns over the bound and the skew 0.20 ns over.
+The taps arrive about 2.5 ns after the port, and the tree builder's levels and the
 gate take the rest. Both bounds stay open and listed.

@@ -375,7 +375,45 @@ stopped at the limit. No version reached routing.
 The cell counts come from the layout script's difference step run by hand
 against the released routed netlist, since ``make eco2-cells`` counts only
 the net change. Small changes of the decode logic also moved the fetch
-side's copy by about 40 cells between syntheses. An order that fits would
-have to be computed a cycle ahead from registers and applied at the last
-gate of the choice, which was not tried. The E4 test stays a listed miss of
-ECO 2, and the base's round-robin stays as row E4 states it.
+side's copy by about 40 cells between syntheses.
+
+A second design kept the order off the late path. Besides the 15 pair
+flops, six arrival flops mark a restarting thread whose first group has
+passed F4, so the candidates come from flops alone, and the override
+replaces the base's choice in ``pick`` and the source selects at their last
+gate. A held pick that is still a candidate stays. This version also passed
+the bench with 12 of 12 runs and the equivalence check, at 247 cells and 38
+registers to copy. Its layout on L16 still stopped at 749 instances. The
+script's isolation budget (three quarters of 400, less the new cells) left
+15 buffers, which went to the base's ``pick`` and source nets, so the
+revision's ``f1_own`` paths came out near -2.8 ns after sizing and the setup
+repair added 170 to 290 buffers. With the limit raised to 2,000 as a
+measurement, every net got its isolation buffer and the layout took 450
+instances, with 6 router violations and 6 antenna nets, and -2.619 ns
+routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order from flops
+     - Cells and registers to copy
+     - Layout on L16
+   * - candidates from the base's next-cycle restart and bypass terms
+     - 264, 32
+     - -4.101 ns before repair, stopped at 561 instances (176 buffers)
+   * - the same, both load cases worked out ahead
+     - 264, 32
+     - stopped at 618; 458 instances at a limit of 2,000, -2.526 ns routed
+   * - candidates from flops alone (bench 12 of 12)
+     - 247, 38
+     - stopped at 749; 450 instances at a limit of 2,000, -2.619 ns routed
+
+This design also left two departures from resteer order: a thread resteered
+first whose first group arrives late after a miss does not displace a held
+younger pick, and a group holding only a folded branch counts its thread as
+a candidate in its F4 cycle. The difference step reuses any base net of the
+same function, however deep, so keeping the order off the late path in the
+RTL did not keep it off in the copy. Full resteer order needs about 110
+instances where the release's revision already takes 228. The E4 test stays
+a listed miss of ECO 2, and the base's round-robin stays as row E4 states
+it.
