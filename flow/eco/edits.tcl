@@ -500,14 +500,18 @@ proc root_nets {leaves root} {
   return $nets
 }
 
-# A new register joins the nearest leaf of its own clock, and enters the
-# scan chain right after the nearest flop of that leaf.
+# A new register joins the nearest leaf of its own clock that no other new
+# register has joined yet, and enters the scan chain right after the nearest
+# flop of that leaf. On layout L21 four of ECO 2's flops joined one leaf,
+# and its clock pins reached 218 ps of slew at tt against 150 ps. A leaf is
+# shared only where every leaf within 100 um already has one.
 proc join_clocks_and_chains {} {
   global block new_registers synchronizer_first_stage eco_pins
   if {[llength $new_registers] == 0} {
     return
   }
   set leaves [clock_leaves]
+  set joined_leaves [dict create]
   foreach entry $new_registers {
     lassign $entry inst root
     lassign [$inst getLocation] x y
@@ -525,7 +529,15 @@ proc join_clocks_and_chains {} {
       error "no clock leaf of $root for [$inst getName]"
     }
     set joined 0
-    foreach candidate [lsort -integer -index 0 $candidates] {
+    set sorted [lsort -integer -index 0 $candidates]
+    set fresh [lmap candidate $sorted {
+      if {[lindex $candidate 0] > 100 * $::dbu
+        || [dict exists $joined_leaves [[lindex $candidate 1] getName]]} {
+        continue
+      }
+      set candidate
+    }]
+    foreach candidate [concat $fresh $sorted] {
       lassign $candidate distance net neighbour
       if {[string match $synchronizer_first_stage [$neighbour getName]]
         || [$neighbour findITerm SCD] == "NULL"} {
@@ -545,6 +557,7 @@ proc join_clocks_and_chains {} {
       detach $successor
       attach $successor $output
       lappend eco_pins [$inst findITerm SCD] $successor
+      dict set joined_leaves [$net getName] 1
       puts [format "%s on clock leaf %s, chained after %s, %.1f um away" [$inst getName] \
         [$net getName] [$neighbour getName] [expr {double($distance) / $::dbu}]]
       set joined 1
