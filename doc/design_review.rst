@@ -348,7 +348,8 @@ were.
        on the extracted routes. The figure counts the trunk from the base's
        last gate and the revision's decode on ideal wires, so the ECO 2
        layout gives the real slack, and there the revision's own path
-       misses by 1.817 ns on L16. The row stays open for that miss.
+       misses by 1.817 ns on L16 and 1.356 ns on L21. The row stays open
+       for that miss.
      - ``ECO 2 room`` in ``reports/final.rpt``; run record *ECO layout*
    * - L3
      - The clock reached the registers 5 to 8 ns after the port at the slow
@@ -526,8 +527,8 @@ eco1-bench``, ``make eco2-bench``).
        pin.
      - ``ECO 2 room`` over the F0-addressed memories: +0.574 ns on
        layout L16, +0.389 ns on layout L21 (the counters, read in F2,
-       had set -1.08 ns on L16). The routed ECO 2 of the release misses
-       by 1.817 ns on this path (run record *Clock tree*).
+       had set -1.08 ns on L16). The routed ECO 2 misses by 1.817 ns on
+       this path on L16 and by 1.356 ns on L21 (run record *Clock tree*).
        ``make eco2-path`` on the revision's synthesized netlist, with ideal
        wires, puts the pin 1.87 ns after ``ex_thread[1]``, of which 1.26 ns
        is the select's last gate driving 12 pins without a buffer

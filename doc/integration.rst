@@ -81,11 +81,11 @@ Liberty views carry the figures as ``min_clock_tree_path`` and
 register and the maximum the latest clock sink, memories included. The mean
 is the one that the port budgets count from, midway between early and late
 arrival over the registers, and it is printed beside each view
-(``cieza_ifu_CORNER.clock.rpt``). The table gives the figures of layout L16, the base of this
+(``cieza_ifu_CORNER.clock.rpt``). The table gives the figures of layout L21, the base of this
 release (RTL ``d3b79b9``), at an ideal edge on the clock pin, from ``make
 views``.
 
-.. list-table:: Clock insertion delay, layout L16 (ns)
+.. list-table:: Clock insertion delay, layout L21 (ns)
    :header-rows: 1
 
    * - Corner
@@ -93,21 +93,25 @@ views``.
      - ``clk`` registers, earliest to latest
      - ``axi_clk`` mean
    * - ss, 1.60 V, 100 C
-     - 3.928
-     - 3.567 to 4.152
-     - 3.883
+     - 4.056
+     - 3.796 to 4.245
+     - 4.925
    * - tt, 1.80 V, 25 C
-     - 2.187
-     - 1.996 to 2.313
-     - 2.146
+     - 2.263
+     - 2.111 to 2.372
+     - 2.734
    * - ff, 1.95 V, -40 C
-     - 1.454
-     - 1.330 to 1.544
-     - 1.417
+     - 1.503
+     - 1.403 to 1.572
+     - 1.817
 
 Both clocks come through trees of the block's own design (*Cieza-IFU plan*,
-Clocks), and ``axi_clk`` is padded to reach its registers with ``clk``, so
-the chip sees two trees of nearly one insertion delay. On the layout of the
+Clocks), and ``axi_clk`` is padded by delay cells ahead of its trunk to
+reach its registers with ``clk``. The padding is balanced on placed and
+globally routed wires, and in the views it overshoots, so ``axi_clk``
+arrives 0.87 ns after ``clk`` at ss (0.47 ns at tt, 0.31 ns at ff). The
+chip balances each tree to its own figure. The crossings between the two
+clocks take any phase. On the layout of the
 RTL freeze the sign-off run read the trees 10 to 20% longer than the views,
 and the chip should keep that difference as margin on the port paths until
 it is explained: on inputs for hold at ff, on outputs for setup at ss.
@@ -116,7 +120,7 @@ Skew at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The registers that launch or capture the port paths are spread around the
-mean arrival as follows, on layout L16. They are the registers in the
+mean arrival as follows, on layout L21. They are the registers in the
 fan-out of each group's inputs and the fan-in of its outputs.
 
 .. list-table:: Largest offset from the mean arrival (ns)
@@ -131,30 +135,30 @@ fan-out of each group's inputs and the fan-in of its outputs.
    * - ``dec_*``
      - ``clk``
      - 530
-     - 0.327
-     - 0.174
-     - 0.112
+     - 0.191
+     - 0.109
+     - 0.071
    * - ``ex_*``
      - ``clk``
      - 528
-     - 0.323
-     - 0.171
-     - 0.110
+     - 0.186
+     - 0.090
+     - 0.065
    * - ``m_axi_*``
      - ``axi_clk``
      - 309
-     - 0.026
-     - 0.016
-     - 0.011
+     - 0.043
+     - 0.021
+     - 0.014
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - 14
-     - 0.157
-     - 0.087
-     - 0.066
+     - 0.256
+     - 0.142
+     - 0.091
 
-The offset is largest at queue and packet registers such as
-``gen_thread[2].u_queue.iq_head[1]`` and ``u_memory.packet_cidx[11]``.
+The offset is largest at the decode output and F2 registers such as
+``u_decode_out.source1[6]`` and ``u_lookup.f2_data[255]``.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -494,10 +494,10 @@ because they are read in F2 from an address of their own. On the extracted
 routes the room is +0.574 ns on layout L16 and +0.389 ns on layout L21,
 against the 0.3 ns that the design review asked. It rests on the
 revision's decode and select taking 1.42 ns, their time with ideal wires.
-On the routed ECO 2 of the release they took 3.78 ns from the pin, and the
-revision's own path to the port 1 address missed by 1.817 ns, so the room
-holds only for a revision whose select is placed and sized as the estimate
-assumes. The figures printed before L21 (+0.06 ns on L14, -1.08 ns on L16)
+On the routed ECO 2 of release 1.0 they took 3.78 ns from the pin, and the
+revision's own path to the port 1 address missed by 1.817 ns (1.356 ns on
+L21), so the room holds only for a revision whose select is placed and
+sized as the estimate assumes. The figures printed before L21 (+0.06 ns on L14, -1.08 ns on L16)
 were set by the counters' trunk from a register.
 
 All inputs have a minimum external delay of 0 ns. Hold at the port registers

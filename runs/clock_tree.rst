@@ -314,7 +314,9 @@ with ideal wires. On the routed ECO 2 of the release, the same path
 (``ex_thread[1]`` to ``u_tac_lo.u_macro/addr1[5]``, flow's extraction,
 ``func`` constraints) reaches the pin 5.22 ns after the input's 9.977 ns,
 through 3.78 ns of input buffers, decode and select, and misses by 1.817 ns,
-so the estimate is far too kind to the revision's own cells.
+so the estimate is far too kind to the revision's own cells. ECO 2 on L21
+misses on this path by 1.356 ns (``ex_ras_push`` to
+``u_tac_hi.u_macro/addr1[6]``, same analysis).
 
 On L21 the insertion is 1.46 ns over the bound and the skew 0.20 ns over.
 The taps arrive about 2.5 ns after the port, and the tree builder's levels and the

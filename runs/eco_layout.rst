@@ -417,3 +417,57 @@ RTL did not keep it off in the copy. Full resteer order needs about 110
 instances where the release's revision already takes 228. The E4 test stays
 a listed miss of ECO 2, and the base's round-robin stays as row E4 states
 it.
+
+Revisions on layout L21
+-----------------------
+
+Both revisions were laid out again on layout L21 and judged with sign-off's
+slack, electrical, clocks and frozen checks. The first try failed the frozen
+clock tree on ECO 2: the setup repair had moved the base's trunk inverter
+``clk_tree_wew`` by one site (0.46 um), because the base's cells were
+locked only for the legalization that followed. They now stay locked
+through the repair. ECO 2's 17 flops had also joined their nearest clock
+leaves, four of them on one leaf, whose clock pins then reached 218.4 ps of
+slew at tt on 18 pins. Each new register now joins the nearest leaf that no
+other new register has joined within 100 um, and shares one only where
+none is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1, leaves shared
+     - ECO 1, one flop a leaf
+     - ECO 2, leaves shared
+     - ECO 2, one flop a leaf
+   * - instances changed (layout script)
+     - 113
+     - 93
+     - 386
+     - 375
+   * - setup at ss (sign-off)
+     - -1.3555 ns, 649 endpoints
+     - -1.3547 ns, 653 endpoints
+     - -2.2575 ns, 781 endpoints
+     - -2.3375 ns, 804 endpoints
+   * - slew and load misses (sign-off)
+     - 0
+     - 0
+     - 0
+     - 0
+   * - clock pins over 150 ps at tt (sign-off)
+     - 0
+     - 0
+     - 18, worst 218.4 ps
+     - 0
+   * - frozen checks
+     - pass
+     - pass
+     - pass
+     - pass
+
+Router violations and antenna nets were 0 in every run. The ECO 1 flops now
+lie up to 98 um from the flop they follow in their scan chain, against
+42.8 um before, and ECO 2's up to 68.1 um. ECO 2's instance count on L21 (375) is well above its 228 on
+L16, because the setup repair buffered the revision's own nets there (188
+buffers in the first try), so its margin to the limit of 400 is small.
