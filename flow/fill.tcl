@@ -1,5 +1,5 @@
 # Filler cells in every gap of the rows
-set previous_stage 15_route_repair
+set previous_stage 15_enables
 set stage 16_fill
 source flow/load.tcl
 
