@@ -663,6 +663,24 @@ def sinks_of(node):
     return tree_sinks[node]
 
 
+def tree_nets(node):
+    """Nets driven by a tree buffer or inverter and by those below it."""
+    kind = kind_of(base.cells[node][0])
+    output = base.cells[node][1].get("Y" if kind == "inverter" else "X")
+    nets = {output}
+    for load, load_pin in base.loads.get(output, []):
+        if kind_of(base.cells[load][0]) in ("buffer", "inverter"):
+            nets |= tree_nets(load)
+    return nets
+
+
+# A tree moves only if no new logic reads a net inside it, since the move
+# gives every such net the new function. On layout L21 a new cell of ECO 2
+# read an inverter's output inside a moved tree and closed a loop through
+# it. So every changed input is resolved first, and the trees are chosen
+# after.
+for base_name, pin, net in changed:
+    resolve(net)
 moved_trees = set()
 for base_name, pin, net in changed:
     top = None
@@ -676,6 +694,8 @@ for base_name, pin, net in changed:
         sinks = sinks_of(driver[0])
         parities = {parity for sink, parity in sinks}
         if len(parities) != 1 or not all(targets.get(sink) == target for sink, parity in sinks):
+            break
+        if tree_nets(driver[0]) & reused:
             break
         if parities == {0}:
             top = driver[0]
