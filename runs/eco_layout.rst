@@ -471,3 +471,32 @@ lie up to 98 um from the flop they follow in their scan chain, against
 42.8 um before, and ECO 2's up to 68.1 um. ECO 2's instance count on L21 (375) is well above its 228 on
 L16, because the setup repair buffered the revision's own nets there (188
 buffers in the first try), so its margin to the limit of 400 is small.
+
+The whole sign-off run of ECO 2 on L21 (clean clone of commit ``1876474``)
+then failed its equivalence, structure and gate-level checks:
+
+.. code-block:: text
+
+   fail loop: 2 combinational loops not listed under [[allow]] what = "loop": (eco2_cell_52539, rebuffer45995), (eco2_cell_52540, rebuffer45997)
+   fail registers: 2 of 15463 registers' next states differ from the synthesised netlist: u_fetch.rr_grant[1], u_fetch.rr_grant[2]
+
+The difference step moves a base buffer tree as a whole when all its sinks
+take the same new logic, by giving the tree's top the new net. In L21 two
+such trees held an inverter whose output the step had also reused as an
+input of a new cell, on the strength of its function in the base. The move
+gave that net the new function and closed a loop through the new cell. The
+step now resolves every changed input first and moves a tree only if no new
+logic reads a net inside it. On L21 it then moved 20 trees instead of 22,
+and ECO 2 changed 376 instances with 0 router violations and 0 antenna
+nets (ECO 1 moved no tree and stayed at 93 instances).
+
+Sign-off's quick run of that ECO 2 (``--only
+equiv,rtl,structure,constrained,frozen,slack,electrical,clocks``,
+``build/signoff/L21f_eco2``) passed equivalence, the RTL check, structure,
+the constraints, the frozen checks and the electrical limits. Setup read
+-2.416 ns on 774 endpoints, and 9 clock pins reached 161.57 ps at tt behind
+the leaf that ``u_fetch.pending_own[4]`` joined. The leaf rule takes the
+nearest leaf that no other new flop has joined, without regard to the
+leaf's own load, so which leaf crosses the bound changes with the new
+flops' places. A rule that weighs each leaf's estimated load, as the gate
+copies do, was not tried.

@@ -279,6 +279,26 @@ stand beside this table.
      - 0 (router)
      - n/a
      - *Clock tree*
+   * - L21: L18 with the AXI clock's delay cells ahead of its trunk's root
+     - ``22f927b``
+     - GDS, sign-off slack, clocks and electrical
+     - -1.438 (flow, the 4.0 ns port 1 address bound); sign-off -1.3347, recovery met
+     - -385 (flow)
+     - +0.106 (flow)
+     - 10,519 tracks
+     - 0 (router)
+     - n/a
+     - *Clock tree*
+   * - L22: L21 with a kept buffer at each clock gate's enable (dropped)
+     - L21's flow with the buffer, not committed
+     - GDS, sign-off slack, clocks and electrical
+     - -1.554 (flow); sign-off -1.399, one slew miss, five clock pins at 150.48 ps
+     - -408 (flow)
+     - +0.104 (flow)
+     - n/a
+     - 0 (router)
+     - n/a
+     - *Logic checks on the stitched layout*
    * - release: ``make signoff`` in a clean clone, base and both revisions
      - ``ea4e65e``
      - GDS of all three, whole sign-off runs
