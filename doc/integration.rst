@@ -308,11 +308,11 @@ The static IR-drop limit is 3% of the supply per rail, at a cell, counting
 each memory at 5 mW (full read rate). The drop inside the block and the drop
 in the chip's grid up to the block edge add, so the limit is split between
 the two levels. The *Cieza-IFU plan* gives the block 2% and leaves 1% to the
-chip. On layout L16, the base of release 1.0, fed over the 86 met5 pins of
-each rail and nothing else, the release's sign-off run measured 1.37% on
-``VPWR`` (24.7 mV) and 1.33% on ``VGND`` (24.0 mV). The block stays within
-its share, and the chip keeps its 1%. The same run puts the block at 233.4
-mW on the workload at tt, 134.8 mW of it in the memories (their views'
+chip. On layout L21, fed over the 86 met5 pins of each rail and nothing
+else, the release's sign-off run measured 1.34% on ``VPWR`` (24.1 mV) and
+1.31% on ``VGND`` (23.5 mV), against 1.37% and 1.33% on layout L16 of
+release 1.0. The block stays within its share, and the chip keeps its 1%.
+The same run puts the block at 230.2 mW on the workload at tt, 134.8 mW of it in the memories (their views'
 clock-pin energy, 69.8 mW, and the 5 mW that the limits add for each), an
 estimate because the memories have typical views only.
 
@@ -532,7 +532,7 @@ The two ECO revisions are scripts on the frozen routed database of the base
 views-eco2`` write their views as above. Macros, pins, grid and clock tree
 stay as they are, and each revision adds, resizes or moves at most 400
 instances. The table gives what differs from the base, measured on layout
-L16.
+L21.
 
 .. list-table:: Differences from the base revision
    :header-rows: 1
@@ -555,8 +555,8 @@ L16.
      - 17 new registers without a reset, on existing clock leaves and scan
        chains
    * - instances added, resized or moved
-     - 111
-     - 228
+     - 93
+     - 376
    * - scan chain lengths
      - six flops more over the core chains (15,452 flops, shift passes)
      - 17 flops more over the core chains (15,463 flops, shift passes)
@@ -570,8 +570,8 @@ L16.
      - as the base (the tree is frozen)
      - as the base (the tree is frozen)
    * - IR drop, VPWR and VGND
-     - 1.39% and 1.35% (24.9 and 24.2 mV), release sign-off run
-     - 1.39% and 1.34% (25.0 and 24.0 mV), release sign-off run
+     - 1.35% and 1.32% (24.3 and 23.7 mV), release sign-off run
+     - 1.35% and 1.31% (24.2 and 23.5 mV), release sign-off run
 
 Protocol obligations
 --------------------

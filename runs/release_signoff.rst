@@ -1,19 +1,112 @@
 Release sign-off
 ================
 
-Layout L16 is the routed base of release 1.0 (RTL ``d3b79b9``). Its flow
-differs from L14's in the clock and reset trees (one inverter for each
-branch, run records *Clock tree* and *Reset distribution*), the gate copies
-of 12 registers, the reset trees' inner nets on the clock layers and eight
-rounds of routed repair. ``make signoff SIGNOFF_ARGS=--record`` builds the
-release in a clean clone with an empty ``build/``. It synthesizes the base
-and both revisions, lays out the base to GDS and writes its views, runs the
+Layout L21 is the routed base of the current revision (RTL ``d3b79b9``),
+and layout L16 was the base of release 1.0 (tag ``v1.0``). L21's flow
+differs from L16's in the clock gate copies, split by estimated load, the
+AXI clock's delay cells ahead of its trunk, the routed repair's 1.35 ns slew
+margin and the stage that puts clock gate copies back on their gate's
+enable (run records *Clock tree* and *Logic checks on the stitched
+layout*). ``make signoff SIGNOFF_ARGS=--record`` builds a release in a
+clean clone with an empty ``build/``. It synthesizes the base and both
+revisions, lays out the base to GDS and writes its views, runs the
 project's own checks, lays out ECO 1 and ECO 2 on the base's routed
 database, and runs the sign-off command on each, writing
 ``runs/signoff.csv``.
 
+Layout L21
+----------
+
+The run of commit ``741370a`` started at 22:33 on 2026-12-21, beside a CI
+run of the same commit. Its base has the final DEF of layout L21 and of
+both CI runs (sha256 ``280ec37a...``).
+
+.. list-table:: Sign-off, release run of ``741370a``
+   :header-rows: 1
+
+   * - Figure
+     - Base (L21)
+     - ECO 1
+     - ECO 2
+   * - verdict
+     - OPEN, 29 checks pass
+     - OPEN, 29 checks pass
+     - OPEN, 24 checks pass
+   * - setup at ss, ``func``
+     - -1.3347 ns, 622 of 36,291 endpoints
+     - -1.3547 ns, 653 of 36,303
+     - -2.416 ns, 774 of 36,313
+   * - hold, worst corner
+     - +0.091 ns
+     - +0.091 ns
+     - +0.091 ns
+   * - slew and load misses at ss
+     - 0
+     - 0
+     - 0
+   * - clock pins over 150 ps at tt
+     - 0, worst 125.75 ps
+     - 0, worst 125.91 ps
+     - 9, worst 161.57 ps
+   * - instances changed (sign-off's count)
+     - n/a
+     - 93
+     - 369
+   * - bench
+     - 16 of 16 items
+     - 16 of 16 items
+     - 15 of 16, ``review_fetch`` fails at the E4 test
+   * - coverage, lines and branches
+     - 100%, 98.81%
+     - 100%, 98.82%
+     - not measured
+   * - mutants, all and control
+     - 30 of 30, 19 of 20 (91 survives)
+     - 30 of 30, 19 of 20 (91 survives)
+     - not measured
+   * - IR drop, ``VPWR`` and ``VGND``
+     - 1.34%, 1.31%
+     - 1.35%, 1.32%
+     - 1.35%, 1.31%
+   * - power at tt on the workload
+     - 230.2 mW
+     - 231.4 mW
+     - 230.9 mW
+   * - DRC, LVS, antenna, routing, equivalence
+     - pass
+     - pass
+     - pass
+
+The base's run ends::
+
+   OPEN  slack        47 of 48 items passed, 186 s
+           fail setup/func/ss_100C_1v60: -1.3347 ns (at least 0), gen_thread[0].u_queue.iq_head[1]$_DFF_PN0_/Q to u_decode_out.source1[6]$_DFF_PN0_/D; 622 of 36291 endpoints miss, by 278.6 ns in all
+   SIGNOFF OPEN cieza_ifu (not signed off): 29 passed; open: slack; not applicable: frozen, levels, faults, record
+
+The ECO 2 run ends::
+
+   SIGNOFF OPEN cieza_ifu-eco2 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, slack, clocks; not applicable: rebuilt, levels, faults, record
+
+Its bench, coverage, mutants and gate-level misses are the E4 test, its
+slack miss is the revision's own setup, and its clock miss is the 9 pins of
+one leaf. Every one stands in ``signoff/pending``. The run took 1 hour 47
+minutes, DRC about half of each sign-off run.
+
+An earlier run of the same flow at commit ``1876474`` gave the same base
+and ECO 1 figures and showed the ECO difference step's loop in ECO 2 (run
+record *ECO layout*), which commit ``5976ddb`` fixed. A run of commit
+``70e110e`` was stopped for it.
+
+Layout L16, release 1.0
+-----------------------
+
+L16's flow differed from L14's in the clock and reset trees (one inverter
+for each branch, run records *Clock tree* and *Reset distribution*), the
+gate copies of 12 registers, the reset trees' inner nets on the clock
+layers and eight rounds of routed repair.
+
 Runs of the target
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +135,7 @@ Runs of the target
        ``934b4ee4...``), and its figures equal layout L16's.
 
 Results
--------
+~~~~~~~
 
 The run started at 14:48 and ended at 16:18 on 2026-12-21. The base took 12
 minutes from synthesis to GDS, and the revisions' GDS followed at 15:02 and
@@ -132,7 +225,7 @@ base and ECO 1 came out differently for 91 (set aside by the command's rule
 on the base, a survivor on ECO 1), as run record *Bench quality* explains.
 
 What failed or went unchecked
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Setup, the one slew pin and the clock pins' slew miss on every revision,
   and ECO 2 adds its own setup miss and slew pin. Every miss stands in

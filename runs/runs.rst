@@ -309,3 +309,13 @@ stand beside this table.
      - 0 (sign-off)
      - 850,508 (base, sign-off)
      - *Release sign-off*
+   * - release: ``make signoff`` in a clean clone on layout L21, base and both revisions
+     - ``741370a``
+     - GDS of all three, whole sign-off runs
+     - sign-off -1.3347 (base), -1.3547 (ECO 1), -2.416 (ECO 2)
+     - -278.6 (base, sign-off)
+     - +0.091 (sign-off)
+     - 10,519 tracks (base)
+     - 0 (sign-off)
+     - 832,845 (base, sign-off)
+     - *Release sign-off*
