@@ -83,6 +83,7 @@ set locked [lock_base_cells $base_cells]
 detailed_placement
 unlock_cells $locked
 global_connect
+rehome_new_clocks
 
 set counted [count_changes $base_cells $report_dir/eco_instances.rpt]
 if {$counted > $eco_limit} {
@@ -118,6 +119,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   detailed_placement
   unlock_cells $locked
   global_connect
+  rehome_new_clocks
   set counted [count_changes $base_cells $report_dir/eco_instances.rpt]
   if {$counted > $eco_limit} {
     error "the ECO changes $counted instances after repair, more than $eco_limit"

@@ -500,11 +500,88 @@ proc root_nets {leaves root} {
   return $nets
 }
 
-# A new register joins the nearest leaf of its own clock that no other new
-# register has joined yet, and enters the scan chain right after the nearest
-# flop of that leaf. On layout L21 four of ECO 2's flops joined one leaf,
-# and its clock pins reached 218 ps of slew at tt against 150 ps. A leaf is
-# shared only where every leaf within 100 um already has one.
+# Load (fF) at which a leaf driver's rising edge reaches 130 ps at the
+# typical corner from a 122 ps input edge, read from the typical cell
+# library's transition tables, with 20 ps of sign-off's 150 ps left for
+# detours and later moves. A sdlclkp_4 reaches it at 39 fF, which the
+# base's gate copies hold to 40 fF.
+set leaf_load_bounds {
+  sky130_fd_sc_hd__clkbuf_1 10.2
+  sky130_fd_sc_hd__clkbuf_2 22.4
+  sky130_fd_sc_hd__clkbuf_4 39.6
+  sky130_fd_sc_hd__clkbuf_8 68.9
+  sky130_fd_sc_hd__clkbuf_16 112.6
+}
+# Wire of a leaf, fF per micron of a spanning tree of its driver and sinks
+# (0.18 on layout L16's routed gate copies)
+set leaf_wire_load 0.18
+
+# Estimated load (fF) of a leaf net, with the clock pin extra of a register
+# not yet on it where given: every input pin's capacitance and a spanning
+# tree of the driver and input pins as the wire
+proc leaf_load {net {extra ""}} {
+  set dbu $::dbu
+  set load 0.0
+  set points {}
+  set iterms [$net getITerms]
+  if {$extra ne ""} {
+    lappend iterms $extra
+  }
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] px py
+    lappend points [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [lindex [get_lib_pins */$master/[[$iterm getMTerm] getName]] 0]
+    set load [expr {$load + 1000.0 * [get_property $pin capacitance]}]
+  }
+  set reached [list [lindex $points 0]]
+  set left [lrange $points 1 end]
+  set length 0.0
+  while {[llength $left]} {
+    set best -1
+    set best_length 0.0
+    for {set index 0} {$index < [llength $left]} {incr index} {
+      lassign [lindex $left $index] px py
+      foreach point $reached {
+        set step [expr {abs($px - [lindex $point 0]) + abs($py - [lindex $point 1])}]
+        if {$best < 0 || $step < $best_length} {
+          set best $index
+          set best_length $step
+        }
+      }
+    }
+    lappend reached [lindex $left $best]
+    set left [lreplace $left $best $best]
+    set length [expr {$length + $best_length}]
+  }
+  return [expr {$load + $::leaf_wire_load * $length}]
+}
+
+# Load bound of the leaf that a net's driver drives, or -1 where the
+# driver is not in the table
+proc leaf_bound {net} {
+  set driver [driver_of $net]
+  if {$driver == "NULL"} {
+    return -1
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {![dict exists $::leaf_load_bounds $master]} {
+    return -1
+  }
+  return [dict get $::leaf_load_bounds $master]
+}
+
+# A new register joins the nearest leaf of its own clock within 100 um that
+# no other new register has joined and that stays within its load bound with
+# the register added, and enters the scan chain right after the nearest flop
+# of that leaf. On layout L21 four of ECO 2's flops joined one leaf, and its
+# clock pins reached 218 ps of slew at tt against 150 ps; with one flop a
+# leaf, the nearest free leaf was still chosen without regard to its load,
+# and 9 clock pins reached 161.57 ps. Where no leaf within 100 um has room,
+# the register takes the leaf with the most room left, and the log says so.
 proc join_clocks_and_chains {} {
   global block new_registers synchronizer_first_stage eco_pins
   if {[llength $new_registers] == 0} {
@@ -530,14 +607,29 @@ proc join_clocks_and_chains {} {
     }
     set joined 0
     set sorted [lsort -integer -index 0 $candidates]
-    set fresh [lmap candidate $sorted {
-      if {[lindex $candidate 0] > 100 * $::dbu
-        || [dict exists $joined_leaves [[lindex $candidate 1] getName]]} {
-        continue
+    set room [dict create]
+    set fresh {}
+    foreach candidate $sorted {
+      set net [lindex $candidate 1]
+      set name [$net getName]
+      if {![dict exists $room $name]} {
+        set bound [leaf_bound $net]
+        dict set room $name [expr {$bound < 0 ? -1e9 : $bound - [leaf_load $net [$inst findITerm CLK]]}]
       }
-      set candidate
-    }]
-    foreach candidate [concat $fresh $sorted] {
+      if {[lindex $candidate 0] <= 100 * $::dbu && ![dict exists $joined_leaves $name]
+        && [dict get $room $name] >= 0} {
+        lappend fresh $candidate
+      }
+    }
+    set roomiest {}
+    foreach candidate $sorted {
+      lappend roomiest [list [dict get $room [[lindex $candidate 1] getName]] {*}$candidate]
+    }
+    set roomiest [lmap candidate [lsort -real -decreasing -index 0 $roomiest] {lrange $candidate 1 end}]
+    if {[llength $fresh] == 0} {
+      puts "no clock leaf within 100 um has room for [$inst getName]; the roomiest is taken"
+    }
+    foreach candidate [concat $fresh $roomiest] {
       lassign $candidate distance net neighbour
       if {[string match $synchronizer_first_stage [$neighbour getName]]
         || [$neighbour findITerm SCD] == "NULL"} {
@@ -558,8 +650,9 @@ proc join_clocks_and_chains {} {
       attach $successor $output
       lappend eco_pins [$inst findITerm SCD] $successor
       dict set joined_leaves [$net getName] 1
-      puts [format "%s on clock leaf %s, chained after %s, %.1f um away" [$inst getName] \
-        [$net getName] [$neighbour getName] [expr {double($distance) / $::dbu}]]
+      puts [format "%s on clock leaf %s (%.1f fF of %.1f), chained after %s, %.1f um away" \
+        [$inst getName] [$net getName] [leaf_load $net] [leaf_bound $net] \
+        [$neighbour getName] [expr {double($distance) / $::dbu}]]
       set joined 1
       break
     }
@@ -567,6 +660,100 @@ proc join_clocks_and_chains {} {
       error "no scan flop on a leaf of $root to chain [$inst getName] after"
     }
   }
+}
+
+# Legalization can move a new register far from the leaf that it joined: on
+# layout L21, u_fetch.pending_own[4] joined a leaf 8.9 um from its nearest
+# sink and ended 200 um from the leaf's driver, which then drove 87 fF (65 fF
+# of wire, against 67 fF estimated in all) and gave its pins 161.57 ps of
+# slew at tt. Once the new registers stand where they will stay, each that
+# lies more than rehome_distance (um) from every other pin of its leaf, or
+# whose leaf is over its load bound, moves to the nearest leaf of the same
+# clock that is nearer and has room for it, preferring leaves that no other
+# new register has joined. The scan chain stays as it is.
+set rehome_distance 30
+proc rehome_new_clocks {} {
+  global block new_registers
+  if {[llength $new_registers] == 0} {
+    return 0
+  }
+  set leaves [clock_leaves]
+  set joined [dict create]
+  foreach entry $new_registers {
+    set net [[[lindex $entry 0] findITerm CLK] getNet]
+    if {$net != "NULL"} {
+      dict incr joined [$net getName]
+    }
+  }
+  set moved 0
+  foreach entry $new_registers {
+    lassign $entry inst root
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    set load [leaf_load $net]
+    set bound [leaf_bound $net]
+    lassign [$inst getLocation] x y
+    set reach ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] other_x other_y
+      set step [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$reach eq "" || $step < $reach} {
+        set reach $step
+      }
+    }
+    if {$bound >= 0 && $load <= $bound && $reach ne "" && $reach <= $::rehome_distance * $::dbu} {
+      continue
+    }
+    set best {}
+    foreach top [root_nets $leaves $root] {
+      foreach leaf [dict get $leaves $top] {
+        lassign $leaf candidate sinks
+        if {[$candidate getName] eq [$net getName]} {
+          continue
+        }
+        set distance ""
+        foreach sink $sinks {
+          lassign [$sink getLocation] sink_x sink_y
+          set step [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+          if {$distance eq "" || $step < $distance} {
+            set distance $step
+          }
+        }
+        if {$distance eq "" || $distance > 100 * $::dbu
+          || ($reach ne "" && $distance >= $reach)} {
+          continue
+        }
+        set candidate_bound [leaf_bound $candidate]
+        if {$candidate_bound < 0 || [leaf_load $candidate $clock] > $candidate_bound} {
+          continue
+        }
+        set shared [expr {[dict exists $joined [$candidate getName]] ? 1 : 0}]
+        set key [list $shared $distance $candidate]
+        if {$best eq "" || [lindex $key 0] < [lindex $best 0]
+          || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+          set best $key
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts [format "%s stays on clock leaf %s (%.1f fF of %.1f): no leaf within 100 um has room" \
+        [$inst getName] [$net getName] $load $bound]
+      continue
+    }
+    lassign $best - distance candidate
+    detach $clock
+    attach $clock $candidate
+    dict incr joined [$candidate getName]
+    incr moved
+    puts [format "%s moved from clock leaf %s (%.1f fF of %.1f, %.1f um away) to %s (%.1f fF of %.1f, %.1f um away)" \
+      [$inst getName] [$net getName] $load $bound [expr {$reach eq "" ? -1 : double($reach) / $::dbu}] \
+      [$candidate getName] [leaf_load $candidate] [leaf_bound $candidate] [expr {double($distance) / $::dbu}]]
+  }
+  puts "$moved new registers moved to another clock leaf"
+  return $moved
 }
 
 # Instances added, resized or moved against the base, filler cells aside
