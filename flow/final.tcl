@@ -13,7 +13,7 @@ write_def $layout_dir/final.def
 write_verilog $layout_dir/final.v
 
 file mkdir $report_dir
-extract_parasitics -for_timing -ext_model_file $rcx_file
+timed_extraction $rcx_file $report_dir/$stage.spef
 timing_summary $report_dir/final.rpt $corners
 report_clock_skew -digits 3 >> $report_dir/final.rpt
 report_checks -path_delay max -group_path_count $path_count -digits 3 \

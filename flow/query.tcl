@@ -161,6 +161,15 @@ proc timing_summary {path corners} {
   }
 }
 
+# Extraction of the routed wires, brought to the timer through a SPEF written
+# beside the stage's reports and read back, so that every later timing and
+# repair command sees the wires
+proc timed_extraction {rcx_file spef} {
+  extract_parasitics -ext_model_file $rcx_file
+  write_spef $spef
+  read_spef $spef
+}
+
 # Repair gives its new buffers the group of the cell that they serve, and
 # legalization would then pull a repeater from far along a trunk into the
 # guide. Members placed outside their region leave the group.

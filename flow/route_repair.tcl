@@ -1,5 +1,5 @@
 # Repair on the extracted routes, and a route of what changed
-set previous_stage 14_detail_route
+set previous_stage 14_clock_balance
 set stage 15_route_repair
 set corners {slow fast}
 set clock_tree_built 1
@@ -47,7 +47,7 @@ if {$violations > 0} {
 # stage read under the Liberty's 1.5 ns, so the routed repairs keep a margin.
 set_max_transition 1.35 [current_design]
 
-extract_parasitics -ext_model_file $rcx_file
+timed_extraction $rcx_file $report_dir/$stage.spef
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

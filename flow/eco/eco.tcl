@@ -53,7 +53,7 @@ exec $python flow/eco/netlist_diff.py --base $eco_dir/base.v --patched $eco_netl
   --edits $eco_dir/netlist_edits.tcl --report $report_dir/eco_difference.rpt >@ stdout 2>@ stderr
 
 # Base slack of the nets that new cells will read
-extract_parasitics -ext_model_file $rcx_file
+timed_extraction $rcx_file $report_dir/eco.spef
 set slacks [base_net_slacks $eco_dir/netlist_edits.tcl]
 
 # Filler cells leave the rows to the new cells and come back after routing
@@ -167,7 +167,7 @@ write_def $eco_dir/final.def
 write_verilog $eco_dir/final.v
 
 # Routed timing at both corners, as the base flow reports it
-extract_parasitics -for_timing -ext_model_file $rcx_file
+timed_extraction $rcx_file $report_dir/eco.spef
 timing_summary $report_dir/final.rpt $corners
 report_clock_skew -digits 3 >> $report_dir/final.rpt
 report_checks -path_delay max -group_path_count $path_count -digits 3 \
