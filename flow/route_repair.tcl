@@ -1,5 +1,5 @@
 # Repair on the extracted routes, and a route of what changed
-set previous_stage 14_clock_balance
+set previous_stage 14_detail_route
 set stage 15_route_repair
 set corners {slow fast}
 set clock_tree_built 1
