@@ -38,6 +38,17 @@ set taps [build_htree $block clk_tree $master $clock_net $origin $strip_west $st
   $tree_height $clock_taps $clock_tree_span CLOCK]
 set trunk_nets $::tree_nets
 set trunk_buffers $::tree_insts
+
+# The trunk's inverters take their legal sites now, while the ground by the
+# port is still free, and keep them. On layout L21 later legalization and
+# the setup repair had moved the root 196 um from the west port, whose net
+# then carried 0.039 pF of wire from the input's driver (0.444 ns, 0.59 ns
+# of slew into the root), and the centre node 38 um off the middle.
+detailed_placement
+foreach inst $trunk_buffers {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [get_cells [lmap inst $trunk_buffers {$inst getName}]]
 puts "core clock tree: [llength $trunk_buffers] buffers to [llength $taps] taps"
 
 # Registers move to the tap of their stretch. A clock gate is copied for
@@ -191,6 +202,12 @@ set axi_taps [build_htree $block axi_clk_tree $master $axi_net $axi_origin \
   [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}] 1 $clock_tree_span CLOCK]
 lappend trunk_nets {*}$::tree_nets
 lappend trunk_buffers {*}$::tree_insts
+# Its delay cells go on the port net ahead of the root, so the AXI trunk
+# keeps its sites but not a mark against edits.
+detailed_placement
+foreach inst $::tree_insts {
+  $inst setPlacementStatus FIRM
+}
 foreach iterm $axi_sinks {
   $iterm disconnect
   $iterm connect [lindex $axi_taps 0]
