@@ -23,6 +23,70 @@ proc net_pins {block} {
   return $pins
 }
 
+# Nets with a pin past its slew or load limit on the timer's present
+# parasitics whose routed wire is more than `ratio` times the half perimeter
+# of their pins (and 100 um more): wires that went far round, which a route
+# of their own may shorten.
+proc detoured_limit_nets {block ratio} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set bterm [$block findBTerm $name]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      set net NULL
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      puts "limit pin $name: no routed net found"
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+      }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [[$net getWire] getLength]
+    set detoured [expr {$length > $ratio * $span + 100 * $dbu}]
+    puts [format "limit pin %s: net %s, %.1f um of wire for a half perimeter of %.1f um%s" \
+      $name [$net getName] [expr {double($length) / $dbu}] [expr {double($span) / $dbu}] \
+      [expr {$detoured ? ", routed again" : ""}]]
+    if {$detoured} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # Extraction refuses a layout with shorts. Nets that the router left in a
 # violation lose their wires and are routed again first.
 set violations [route_overflow $report_dir/route_drc.rpt]
@@ -91,6 +155,31 @@ if {[check_antennas -report_file $report_dir/antennas.rpt] > 0} {
 # it routes, extracts and undoes when they lose
 if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/${stage}_end.tcl]} {
   source $::env(LAYOUT_HOOKS)/${stage}_end.tcl
+}
+
+# A route of the rounds above can send a net far round. On layout L25 the
+# last one left load_slew53228/A at 2.10 ns of slew behind 2,699 um of wire,
+# for pins 200 um apart; routed again on its own it took 273 um and met its
+# limit, with setup unchanged. Such nets lose their wires and are routed
+# again; a pin past its limit on a short wire is left to the final report.
+timed_extraction $rcx_file $report_dir/${stage}_limits.spef
+set detoured [detoured_limit_nets $block 3.0]
+puts "[llength $detoured] nets past a limit on a detoured wire"
+if {[llength $detoured] > 0} {
+  global_route -start_incremental
+  foreach net $detoured {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $report_dir/route_repair_drc.rpt -verbose 1 -droute_end_iter $route_passes
+  if {[check_antennas -report_file $report_dir/antennas.rpt] > 0} {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $report_dir/route_repair_drc.rpt -verbose 1 -droute_end_iter $route_passes
+    check_antennas -report_file $report_dir/antennas.rpt
+  }
+  timed_extraction $rcx_file $report_dir/${stage}_limits.spef
+  puts "after the new routes: [llength [detoured_limit_nets $block 3.0]] such nets"
+  report_check_types -max_slew -max_capacitance -violators
 }
 
 write_db $layout_dir/$stage.odb
