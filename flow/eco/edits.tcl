@@ -739,7 +739,7 @@ proc rehome_new_clocks {} {
       }
     }
     if {$best eq ""} {
-      puts [format "%s stays on clock leaf %s (%.1f fF of %.1f): no leaf within 100 um has room" \
+      puts [format "%s stays on clock leaf %s (%.1f fF of %.1f): no nearer leaf within 100 um has room" \
         [$inst getName] [$net getName] $load $bound]
       continue
     }
