@@ -22,7 +22,9 @@ report_checks -path_delay min -group_path_count $path_count -digits 3 \
   -fields {slew capacitance fanout} > $report_dir/final_hold.rpt
 report_design_area >> $report_dir/final.rpt
 set memories [memory_instances $block $macro_inner_name]
-lassign [eco2_room $block $memories $eco2_input_ns $eco2_select_ns $eco2_capture_ns] room room_pin trunk
+lassign [eco2_room $block $memories $eco2_input_ns $eco2_select_ns $eco2_capture_ns] \
+  room room_pin trunk required network network_pin
 set summary [open $report_dir/final.rpt a]
-puts $summary [format "ECO 2 room: %.3f ns at %s, trunk %.3f ns" $room $room_pin $trunk]
+puts $summary [format "ECO 2 room: %.3f ns at %s, trunk %.3f ns, input buffers %.3f ns to %s" \
+  $room $room_pin $trunk $network $network_pin]
 close $summary

@@ -192,16 +192,65 @@ proc release_strays {block} {
   return $released
 }
 
+# Delay of the base's buffers on the inputs that the ECO 2 revision reads,
+# from the port to the latest pin that is not a buffer's or an inverter's,
+# in ns, with that pin. The revision's decode reads these inputs behind the
+# buffers; on the routed ECO 2 of layout L24 they took 1.70 ns of its path
+# from ex_ras_push, which the room had left out.
+proc eco2_input_network {block patterns} {
+  set worst 0.0
+  set worst_pin ""
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set read 0
+    foreach pattern $patterns {
+      set read [expr {$read || [string match $pattern $name]}]
+    }
+    if {!$read || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set port [get_ports $name]
+    set begin [expr {max([get_property $port arrival_max_rise], [get_property $port arrival_max_fall])}]
+    set nets [list [$bterm getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {__(clk)?(buf|inv)_|__dlygate} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+          continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        if {$arrival - $begin > $worst} {
+          set worst [expr {$arrival - $begin}]
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
 # Room for the ECO 2 revision on the memories' port 1 address and select
 # pins. That revision puts a select of its own after the resteer decode,
 # in front of the trunks that the base builds from its final fetch-address
 # gates. For each pin the trunk is the delay from the last gate that is not
 # a buffer to the pin, and the revision's arrival at the pin is the ex_
-# input's arrival, the decode and select, and that trunk. It must arrive a
-# period after the memory's early clock, less the capture time (setup
-# uncertainty and the pin's setup). The layout's own tighter bound on these
-# pins plays no part. Returns {slack pin trunk required} of the worst pin,
-# in ns.
+# input's arrival, the base's buffers on the inputs, the decode and
+# select, and that trunk. It must arrive a period after the memory's early
+# clock, less the capture time (setup uncertainty and the pin's setup). The
+# layout's own tighter bound on these pins plays no part. Returns {slack pin
+# trunk required network network_pin} of the worst pin, in ns, where
+# network is the input buffers' delay and network_pin the pin it ends at.
 proc eco2_room {block memories input_ns select_ns capture_ns} {
   set period [get_property [get_clocks clk] period]
   set early_derate 0.95
@@ -228,6 +277,7 @@ proc eco2_room {block memories input_ns select_ns capture_ns} {
   # the port budgets count from midway between early and late.
   set mean [expr {$sum / $count / $late_derate * ($early_derate + $late_derate) / 2}]
 
+  lassign [eco2_input_network $block $::eco2_inputs] network network_pin
   set worst {}
   dict for {wrapper inst} $memories {
     set fed 0
@@ -276,9 +326,9 @@ proc eco2_room {block memories input_ns select_ns capture_ns} {
       set early [expr {[get_property $clock arrival_max_rise] * $early_derate / $late_derate}]
       set required [expr {$period + $early - $capture_ns}]
       set trunk [expr {$arrival - $begin}]
-      set slack [expr {$required - ($mean + $input_ns + $select_ns + $trunk)}]
+      set slack [expr {$required - ($mean + $input_ns + $network + $select_ns + $trunk)}]
       if {$worst eq "" || $slack < [lindex $worst 0]} {
-        set worst [list $slack [$inst getName]/$name $trunk $required]
+        set worst [list $slack [$inst getName]/$name $trunk $required $network $network_pin]
       }
     }
   }

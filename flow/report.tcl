@@ -84,8 +84,10 @@ dict for {name selection} $path_reports {
 
 set summary [open $report_dir/summary.rpt a]
 puts $summary "farthest address pin: $far_pin, $far_distance um from the $addr_mux_name guide"
-lassign [eco2_room $block $memories $eco2_input_ns $eco2_select_ns $eco2_capture_ns] room room_pin trunk
-puts $summary [format "ECO 2 room: %.3f ns at %s, trunk %.3f ns" $room $room_pin $trunk]
+lassign [eco2_room $block $memories $eco2_input_ns $eco2_select_ns $eco2_capture_ns] \
+  room room_pin trunk required network network_pin
+puts $summary [format "ECO 2 room: %.3f ns at %s, trunk %.3f ns, input buffers %.3f ns to %s" \
+  $room $room_pin $trunk $network $network_pin]
 set cells 0
 set taps 0
 foreach inst [$block getInsts] {

@@ -311,7 +311,10 @@ set path_count 5
 # resteer decode reaches its select 1.12 ns after the ex_ inputs (its
 # synthesized netlist with ideal wires), and the select itself is taken at
 # 0.30 ns, so its fetch address leaves for the trunks 1.42 ns after the
-# 5.2 ns input delay.
+# 5.2 ns input delay and the base's buffers on the inputs that it reads,
+# which the room measures on each layout (eco2_inputs). On the routed ECO 2
+# of layout L24 the decode and select took 1.47 ns and the input buffers
+# 1.70 ns, which the room had left out until then.
 # At the pin it must leave the core clock's setup uncertainty and the
 # memory's 0.103 ns setup with its 10% derate.
 # The counters read in F2 from an address of their own (f2_pc and the branch
@@ -321,5 +324,8 @@ set path_count 5
 # on L16, where the F0-addressed memories had +0.574 ns).
 set eco2_memories {u_tag_* u_data_* u_tac_*}
 set eco2_input_ns 5.2
+# The inputs of the revision's resteer decode, which sets its select;
+# ex_target reaches only the select's data side.
+set eco2_inputs {ex_valid ex_thread* ex_kind* ex_ras_push}
 set eco2_select_ns 1.42
 set eco2_capture_ns 0.402
