@@ -136,6 +136,14 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_passes
 
+# The change can tip a crowded stretch of the base over. ECO 1 on layout
+# L25 left 26 violations after the router's passes, round base nets that
+# run along the row at y 696 um near x 2,600 um, and the repair and antenna
+# routes that followed ended with shorts that stopped extraction. On the
+# database that it left, the 8 nets in violation, given new global and
+# detailed routes, routed clean in 74 s.
+route_violations_again $block $report_dir/route_drc.rpt 2 $route_passes
+
 # Long new routes can break antenna rules again, so repair and route up to
 # three times. The diodes find room without moving cells of the base.
 for {set round 0} {$round < 3} {incr round} {
@@ -146,6 +154,7 @@ for {set round 0} {$round < 3} {incr round} {
   repair_antennas $diode_cell -ratio_margin $antenna_margin
   unlock_cells $locked
   detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_passes
+  route_violations_again $block $report_dir/route_drc.rpt 2 $route_passes
 }
 set antenna_nets [check_antennas -report_file $report_dir/antennas.rpt]
 

@@ -1200,3 +1200,45 @@ proc isolate_new_loads {cells before slacks master distance slack_limit budget} 
   }
   puts "$count of [llength $candidates] critical base nets reach new cells through a buffer"
 }
+
+# Nets named in the router's violation report, as database nets
+proc route_violation_nets {block path} {
+  set nets {}
+  if {![file exists $path]} {
+    return $nets
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  foreach name [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $text]] {
+    set name [string map {\\[ [ \\] ] \\. .} [string range $name 4 end]]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "route violation on $name: no such net"
+      continue
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Violations left round the change: the nets in them lose their wires and
+# are routed again, for at most `rounds` rounds or until none is left.
+proc route_violations_again {block report rounds passes} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set nets [route_violation_nets $block $report]
+    if {[llength $nets] == 0} {
+      return
+    }
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter $passes
+    puts "route round $round: [llength $nets] nets routed again,\
+      [route_violations $report] violations left"
+  }
+}
