@@ -299,7 +299,10 @@ of the spine to the centre of the strip, and an H-tree of the same inverters
 spreads it from there to 16 taps, one for every 294 um of the strip. Each
 branch of the H-tree starts with its own inverter at the node it leaves, so
 that no inverter drives both halves of a level. Every tap is six inverters
-and the same length of wire from the port, so the taps see one delay. A tap
+and the same length of wire from the port, so the taps see one delay. The
+trunk's inverters take their legal sites as soon as the H-tree is built and
+keep them, so that the root stays beside the port and no later repair moves
+a trunk inverter (run record *Clock tree*, layout L25). A tap
 drives the registers of its stretch, the clock pins of the memories above
 and below it, and a copy of each clock gate for every 75 um square that
 holds that gate's registers, at most 12 registers to a copy. The tree
@@ -492,13 +495,18 @@ resteer decode and the added mux. The layout's constraints therefore ask
 prints the room left for the revision. The counters are left out of it,
 because they are read in F2 from an address of their own. On the extracted
 routes the room is +0.574 ns on layout L16 and +0.389 ns on layout L21,
-against the 0.3 ns that the design review asked. It rests on the
+against the 0.3 ns that the design review asked. It rested on the
 revision's decode and select taking 1.42 ns, their time with ideal wires.
 On the routed ECO 2 of release 1.0 they took 3.78 ns from the pin, and the
 revision's own path to the port 1 address missed by 1.817 ns (1.356 ns on
-L21), so the room holds only for a revision whose select is placed and
-sized as the estimate assumes. The figures printed before L21 (+0.06 ns on L14, -1.08 ns on L16)
-were set by the counters' trunk from a register.
+L21). On the routed ECO 2 of layout L24, 1.70 ns of that path lay in the
+base's buffers on the ``ex_`` inputs, ahead of the revision's decode, which
+the room had left out. The room now adds those buffers as each layout has
+them, from the port to the latest pin that is not a buffer's, and on layout
+L25 it reads -1.269 ns at ``u_tag_w1.u_macro/csb1``, with 1.922 ns in the
+input buffers and 1.563 ns on the trunk: the 0.3 ns that the review asked
+is not met. The figures printed before L21 (+0.06 ns on L14, -1.08 ns on
+L16) were set by the counters' trunk from a register.
 
 All inputs have a minimum external delay of 0 ns. Hold at the port registers
 then asks for input delay equal to the clock's insertion delay there. Setup
