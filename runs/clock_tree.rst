@@ -321,3 +321,111 @@ misses on this path by 1.356 ns (``ex_ras_push`` to
 On L21 the insertion is 1.46 ns over the bound and the skew 0.20 ns over.
 The taps arrive about 2.5 ns after the port, and the tree builder's levels and the
 gate take the rest. Both bounds stay open and listed.
+
+Per-tap spread on L21
+---------------------
+
+The extracted clock of L21 was read tap by tap (slow corner, flow
+extraction, register clock pins grouped by the tap that feeds them, late
+arrivals with the 5% derate). The 16 taps' means lay between 4.80 and
+5.13 ns, and the registers under a single tap spread by 0.13 to 0.27 ns.
+Since the spread inside one tap alone reaches the 0.25 ns bound, balancing
+the taps against each other cannot meet it; the levels that the tree
+builder adds below each tap and the gate copies set the rest. The latest
+register's path ran through the port net (0.444 ns), six ``clkinv_16``
+of the trunk to its tap (about 2.36 ns), the tap's delay cells (0.51 ns),
+three levels of the tree builder (about 1.2 ns) and the gate copy
+(0.41 ns).
+
+Balance on the extracted routes (layout L23, dropped)
+-----------------------------------------------------
+
+Layout L23 added a stage after detailed routing that took the delay cells
+out of the core taps and put back, swapped or added cells on the extracted
+routes so that the taps' mean arrivals met at one middle. It also brought
+the extraction of every routed stage to the timer through a SPEF written
+and read back: before that, the routed repair had timed without wires
+(worst setup -0.222 ns at its start on L21, against -1.438 ns with its
+extraction read back), and the final report of one database was identical
+either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L21
+     - L23
+     - L24 (routed stages on extraction, no balance)
+   * - ``clk`` insertion and skew at ss (routed clock report)
+     - 4.962 ns, 0.450 ns
+     - 4.930 ns, 0.388 ns
+     - not run
+   * - setup at ss, ``func`` (sign-off)
+     - -1.3347 ns, 622 endpoints
+     - -1.5107 ns, 645 endpoints, -329 ns in all
+     - -1.3373 ns, 613 endpoints, -277.5 ns in all
+   * - hold (sign-off)
+     - +0.091 ns
+     - +0.117 ns
+     - +0.092 ns
+
+Sign-off figures come from quick runs (``--only slack,electrical,clocks``;
+``build/signoff/L23a``, ``build/signoff/L24a``). The balance narrowed the
+skew by 0.06 ns but cost 0.18 ns of setup (``ex_op[1]`` to
+``gen_thread[0].u_queue.iq_tail[4]``): the taps moved after the setup
+repair had worked on the old arrivals, and moving earlier taps later takes
+time from paths that leave them. The stage was taken out again; the
+extraction read-back stayed (layout L24).
+
+Root at the port (layout L25)
+-----------------------------
+
+On L21 the trunk's root inverter ``clk_tree_root`` stood at (196.42,
+582.08) um, 196 um from the ``clk`` port at (0.40, 665.38) um. The tree
+stage had put it at the port; the legalization after the taps moved it to
+(97, 617) um and the setup repair moved it further, since nothing held
+it. The port net then carried 0.039 pF of wire from the input's driver,
+0.444 ns with 0.59 ns of slew into the root, whose own stage took 0.467 ns.
+Layout L25 legalizes the trunk's inverters as soon as the H-tree is built,
+while the ground by the port is free, marks them firm, and keeps the
+core trunk out of later repairs. The AXI trunk is marked firm only, because
+its delay cells go on its port net ahead of the root afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L24
+     - L25
+   * - ``clk`` latest register or memory pin at ss (routed clock report)
+     - 4.962 ns (L21; L24 not run)
+     - 4.627 ns
+   * - ``clk`` skew at ss, registers and memories
+     - 0.450 ns (L21)
+     - 0.509 ns (registers 4.123 to 4.627 ns, memories 4.118 to 4.515 ns)
+   * - ``axi_clk`` skew at ss
+     - 0.075 ns (L21)
+     - 0.055 ns
+   * - setup at ss, flow report
+     - -1.438 ns, -384.3 ns in all
+     - -1.229 ns, -361.8 ns in all
+   * - ECO 2 room (flow report)
+     - +0.391 ns
+     - +0.654 ns
+   * - setup at ss, ``func`` (sign-off)
+     - -1.3373 ns, 613 endpoints, -277.5 ns in all
+     - -1.1447 ns, 609 endpoints, -289.6 ns in all (``ex_op[0]`` to ``u_decode_out.dec_valid[1]``)
+   * - hold, electrical and clock checks (sign-off)
+     - +0.092 ns, pass, pass
+     - +0.106 ns, pass after the routed stage's detour fix (run record *Route closure*), pass
+
+Sign-off figures come from quick runs (``--only slack,electrical,clocks``,
+``build/signoff/L24a`` and ``build/signoff/L25b``). The root now stands at
+the port, and the whole clock arrives about 0.35 ns earlier: the latest pin
+came 0.335 ns earlier and the earliest 0.39 ns, so the skew widened by
+0.06 ns while the insertion fell. Setup gained 0.19 ns at the worst
+endpoint and the room for ECO 2 (as then estimated) 0.26 ns; the gains were
+not traced path by path, and the worst path moved from the decode choice
+to ``ex_op[0]``. L25 went into the flow. Both clock
+bounds still miss (4.627 against 3.5 ns, 0.509 against 0.25 ns).
+

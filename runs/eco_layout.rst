@@ -500,3 +500,81 @@ nearest leaf that no other new flop has joined, without regard to the
 leaf's own load, so which leaf crosses the bound changes with the new
 flops' places. A rule that weighs each leaf's estimated load, as the gate
 copies do, was not tried.
+
+Clock leaves after legalization
+-------------------------------
+
+The 161.57 ps pins of ECO 2 on L21 sat behind the leaf of
+``u_fetch.pending_own[4]``. The flop had joined a leaf whose nearest sink
+was 8.9 um from its first place, and legalization then put it 200 um from
+the leaf's driver: 87 fF on a leaf that, by the load bound below, takes
+about 40. The layout script now checks each new register once it is
+legal. A register more than 30 um from every other pin of its leaf, or on a
+leaf past its load bound, moves to the nearest leaf that is nearer and has
+room, one that no other new register shares first. A leaf's bound is the
+load at which its driver's edge reaches 130 ps at tt from a 122 ps input
+(``clkbuf_1`` 10.2 fF, ``_2`` 22.4, ``_4`` 39.6, ``_8`` 68.9, ``_16``
+112.6), and its load is its pins' capacitance and 0.18 fF for each micron
+of a spanning tree of their places.
+
+On L21 this moved 12 of ECO 2's flops (build ``L21n``), and sign-off's
+quick run of that revision (``--only slack,electrical,clocks,frozen``,
+``build/signoff/L21n_eco2``) passed the clock checks with no pin over
+150 ps; its setup read -2.3899 ns on 806 endpoints. On layout L24 the
+revision took 334 instances with 12 flops and 3 others moved, and its
+quick run (``build/signoff/L24_eco2``) passed the frozen, electrical and
+clock checks with setup at -2.4859 ns on 768 endpoints (``ex_kind[0]`` to
+``u_fetch.f1_own[1]``).
+
+On the routed ECO 2 of L24 the revision's path from ``ex_ras_push`` to
+``u_tac_hi.u_macro/addr1[6]`` (flow extraction, ``func`` constraints)
+left the input at 10.084 ns, spent 1.70 ns in the base's input buffers,
+1.47 ns in the revision's decode and select (out at 13.254 ns) and 1.73 ns
+on the base's trunk to the pin. The room that the flow reports allows 1.42
+ns for the decode and select alone, so it leaves out the input buffers.
+
+Revisions on layout L25
+-----------------------
+
+ECO 1 on L25 stopped at extraction. The router's first passes left 26
+violations on base nets that run along the row at y 696 um near x 2,600 um
+(``_17352_``, ``net3997``, ``u_lookup.f2_tag[37]`` and others, which the
+revision only crowds: the area round them holds 33% cells), the antenna
+rounds that followed could not clear them, and extraction found 6 shorts
+(``RCX-0577``). Its legalization had also moved 27 new cells over 12 rows,
+one of them 267.5 um, since the locked base leaves only short gaps for a
+flop. The layout script now takes the nets named in the router's
+violations, destroys their wires, and routes them again globally and in
+detail, up to two rounds after each detailed route. On the database that
+the first try left, its 8 nets in violation routed clean in 74 s. In the
+full run with the step (4 threads, ``build/eco1/L25``), 39 nets routed
+again in one round left no violation and no antenna net, and the revision
+took 114 instances. ECO 2 on L25 routed clean without the step, at 381
+instances.
+
+Sign-off's quick runs of both (``--only frozen,slack,electrical,clocks``,
+``build/signoff/L25_eco1`` and ``L25_eco2``) passed the frozen, electrical
+and clock checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1 on L25
+     - ECO 2 on L25
+   * - instances changed (layout script)
+     - 114
+     - 381
+   * - setup at ss, ``func`` (sign-off)
+     - -1.2478 ns, 632 endpoints, -319 ns in all (``ex_op[0]`` to ``u_decode_out.dec_valid[1]``)
+     - -2.4389 ns, 759 endpoints, -503.7 ns in all (``u_memory.u_axi_up_sync.q`` to ``u_fetch.f1_own[3]``)
+   * - hold (sign-off)
+     - +0.106 ns
+     - +0.106 ns
+   * - router violations, antenna nets
+     - 0, 0
+     - 0, 0
+
+ECO 1's worst path is the base's (-1.1447 ns there): the revision's cells
+load the ``ex_op[0]`` input buffer, whose output comes 0.058 ns later. These
+runs used 4 layout threads; the release runs use 8.

@@ -139,3 +139,35 @@ buffer (commit ``4cca8a0``).
 
 Not checked here: the sign-off command's own figures, which its run record
 gives, and timing of the layouts that were not routed.
+
+Routed stages on their extraction (layout L24)
+----------------------------------------------
+
+The routed repair stage extracted its routes but the timer never read
+them: its log showed worst setup -0.222 ns at the start of the repair on
+L21, and -1.438 ns once the extraction was written as SPEF and read back.
+Every routed stage and the ECO layout now read their extraction back this
+way. On L24, which changed nothing else, the repair changed 1,540 nets,
+the flow's final report read -1.438 ns (-384.3 ns in all, hold +0.137 ns),
+and sign-off's quick run (``--only slack,electrical,clocks``,
+``build/signoff/L24a``) read -1.3373 ns on 613 endpoints (-277.5 ns in
+all), hold +0.092 ns, with the electrical and clock checks passing.
+
+A net sent round after the repair rounds (layout L25)
+-----------------------------------------------------
+
+Sign-off's quick run of L25 (``build/signoff/L25a``) found one slew miss:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 1 pins over; worst load_slew53228/A 2.178 ns (at most 1.5)
+
+The pin's net ``net43006`` runs from a ``clkbuf_16`` at (2503.3, 476.0) um
+to the buffer at (2702.5, 489.6) um, 224 um of half perimeter, but the last
+route of the setup repair's rounds gave it 2,699 um of wire. Destroyed and
+routed again on its own, it took 273 um and met its limit, with the worst
+setup unchanged (-1.228 ns, flow extraction). The routed repair stage now
+ends by extracting once more and routing again every net that has a pin
+past its slew or load limit and more than three times its half perimeter
+(plus 100 um) of wire. On L25 it found this net alone and left no pin past
+a limit.

@@ -299,6 +299,36 @@ stand beside this table.
      - 0 (router)
      - n/a
      - *Logic checks on the stitched layout*
+   * - L23: L21's flow with a clock balance stage on the extracted routes (dropped)
+     - ``0710db6``
+     - GDS, sign-off slack, clocks and electrical
+     - sign-off -1.5107
+     - -329 (sign-off)
+     - +0.117 (sign-off)
+     - n/a
+     - 0 (router)
+     - n/a
+     - *Clock tree*
+   * - L24: L21's flow with the routed stages timed on their extraction
+     - ``903c0e6``
+     - GDS, sign-off slack, clocks and electrical
+     - -1.438 (flow); sign-off -1.3373
+     - -384.3 (flow); -277.5 (sign-off)
+     - +0.137 (flow); +0.092 (sign-off)
+     - n/a
+     - 0 (router)
+     - n/a
+     - *Route closure*
+   * - L25: L24 with the clock trunk held where the tree stage puts it, and detoured nets routed again
+     - ``28a647d``
+     - GDS, sign-off slack, clocks and electrical
+     - -1.229 (flow); sign-off -1.1447
+     - -361.8 (flow); -289.6 (sign-off)
+     - +0.135 (flow); +0.106 (sign-off)
+     - 12,852 tracks
+     - 0 (router)
+     - n/a
+     - *Clock tree*, *Route closure*
    * - release: ``make signoff`` in a clean clone, base and both revisions
      - ``ea4e65e``
      - GDS of all three, whole sign-off runs
