@@ -345,11 +345,12 @@ were.
        and routed report prints the room left for the revision's decode and
        select (1.42 ns after the input), over the memories that the F0
        address feeds: +0.574 ns on layout L16 and +0.389 ns on layout L21,
-       on the extracted routes. The figure counts the trunk from the base's
-       last gate and the revision's decode on ideal wires, so the ECO 2
-       layout gives the real slack, and there the revision's own path
-       misses by 1.817 ns on L16 and 1.356 ns on L21. The row stays open
-       for that miss.
+       on the extracted routes. That figure counted the trunk from the
+       base's last gate and the revision's decode on ideal wires, and the
+       revision's own routed path missed by 1.817 ns on L16 and 1.356 ns on
+       L21. The room now adds the base's buffers on the decode's inputs as
+       each layout has them (1.70 ns on the routed ECO 2 of L24), and reads
+       -1.269 ns on layout L25. The row stays open for that miss.
      - ``ECO 2 room`` in ``reports/final.rpt``; run record *ECO layout*
    * - L3
      - The clock reached the registers 5 to 8 ns after the port at the slow
@@ -364,7 +365,9 @@ were.
        shape, each branch of both trees with its own inverter. On layout
        L16 the extracted insertion is 4.755 ns and the skew 0.727 ns at ss,
        against bounds of 3.5 and 0.25 ns, and setup is -1.259 ns at
-       sign-off, so this stays open.
+       sign-off. On layout L25, with the trunk's root held at the port, they
+       are 4.627 ns and 0.509 ns, and setup is -1.1447 ns at sign-off, so
+       this stays open.
      - run records *Clock tree* and *Reset distribution*, ``make
        check-clocks`` and ``make check-clocks-routed``
 
@@ -529,6 +532,8 @@ eco1-bench``, ``make eco2-bench``).
        layout L16, +0.389 ns on layout L21 (the counters, read in F2,
        had set -1.08 ns on L16). The routed ECO 2 misses by 1.817 ns on
        this path on L16 and by 1.356 ns on L21 (run record *Clock tree*).
+       With the base's input buffers counted, the room reads -1.269 ns on
+       layout L25 (run record *ECO layout*).
        ``make eco2-path`` on the revision's synthesized netlist, with ideal
        wires, puts the pin 1.87 ns after ``ex_thread[1]``, of which 1.26 ns
        is the select's last gate driving 12 pins without a buffer
