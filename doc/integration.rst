@@ -81,11 +81,11 @@ Liberty views carry the figures as ``min_clock_tree_path`` and
 register and the maximum the latest clock sink, memories included. The mean
 is the one that the port budgets count from, midway between early and late
 arrival over the registers, and it is printed beside each view
-(``cieza_ifu_CORNER.clock.rpt``). The table gives the figures of layout L21, the base of this
+(``cieza_ifu_CORNER.clock.rpt``). The table gives the figures of layout L25, the base of this
 release (RTL ``d3b79b9``), at an ideal edge on the clock pin, from ``make
 views``.
 
-.. list-table:: Clock insertion delay, layout L21 (ns)
+.. list-table:: Clock insertion delay, layout L25 (ns)
    :header-rows: 1
 
    * - Corner
@@ -93,23 +93,23 @@ views``.
      - ``clk`` registers, earliest to latest
      - ``axi_clk`` mean
    * - ss, 1.60 V, 100 C
-     - 4.056
-     - 3.796 to 4.245
-     - 4.925
+     - 4.001
+     - 3.730 to 4.234
+     - 4.550
    * - tt, 1.80 V, 25 C
-     - 2.263
-     - 2.111 to 2.372
-     - 2.734
+     - 2.222
+     - 2.075 to 2.361
+     - 2.605
    * - ff, 1.95 V, -40 C
-     - 1.503
-     - 1.403 to 1.572
-     - 1.817
+     - 1.473
+     - 1.374 to 1.578
+     - 1.740
 
 Both clocks come through trees of the block's own design (*Cieza-IFU plan*,
 Clocks), and ``axi_clk`` is padded by delay cells ahead of its trunk to
 reach its registers with ``clk``. The padding is balanced on placed and
 globally routed wires, and in the views it overshoots, so ``axi_clk``
-arrives 0.87 ns after ``clk`` at ss (0.47 ns at tt, 0.31 ns at ff). The
+arrives 0.55 ns after ``clk`` at ss (0.38 ns at tt, 0.27 ns at ff). The
 chip balances each tree to its own figure. The crossings between the two
 clocks take any phase. On the layout of the
 RTL freeze the sign-off run read the trees 10 to 20% longer than the views,
@@ -120,7 +120,7 @@ Skew at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The registers that launch or capture the port paths are spread around the
-mean arrival as follows, on layout L21. They are the registers in the
+mean arrival as follows, on layout L25. They are the registers in the
 fan-out of each group's inputs and the fan-in of its outputs.
 
 .. list-table:: Largest offset from the mean arrival (ns)
@@ -135,30 +135,32 @@ fan-out of each group's inputs and the fan-in of its outputs.
    * - ``dec_*``
      - ``clk``
      - 530
-     - 0.191
-     - 0.109
-     - 0.071
+     - 0.249
+     - 0.139
+     - 0.106
    * - ``ex_*``
      - ``clk``
      - 528
-     - 0.186
-     - 0.090
-     - 0.065
+     - 0.252
+     - 0.125
+     - 0.079
    * - ``m_axi_*``
      - ``axi_clk``
      - 309
-     - 0.043
-     - 0.021
-     - 0.014
+     - 0.033
+     - 0.020
+     - 0.010
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - 14
-     - 0.256
-     - 0.142
-     - 0.091
+     - 0.267
+     - 0.137
+     - 0.081
 
-The offset is largest at the decode output and F2 registers such as
-``u_decode_out.source1[6]`` and ``u_lookup.f2_data[255]``.
+The offset is largest at the queue, packet and F2 registers such as
+``gen_thread[2].u_queue.iq_head[4]``, ``u_memory.packet_pc[10]`` and
+``u_lookup.f2_data[128]`` at ss, and at the decode output registers at tt
+and ff.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -308,11 +310,11 @@ The static IR-drop limit is 3% of the supply per rail, at a cell, counting
 each memory at 5 mW (full read rate). The drop inside the block and the drop
 in the chip's grid up to the block edge add, so the limit is split between
 the two levels. The *Cieza-IFU plan* gives the block 2% and leaves 1% to the
-chip. On layout L21, fed over the 86 met5 pins of each rail and nothing
-else, the release's sign-off run measured 1.34% on ``VPWR`` (24.1 mV) and
-1.31% on ``VGND`` (23.5 mV), against 1.37% and 1.33% on layout L16 of
-release 1.0. The block stays within its share, and the chip keeps its 1%.
-The same run puts the block at 230.2 mW on the workload at tt, 134.8 mW of it in the memories (their views'
+chip. On layout L25, fed over the 86 met5 pins of each rail and nothing
+else, the release's sign-off run measured 1.36% on ``VPWR`` (24.5 mV) and
+1.31% on ``VGND`` (23.6 mV), against 1.34% and 1.31% on layout L21. The
+block stays within its share, and the chip keeps its 1%.
+The same run puts the block at 230.1 mW on the workload at tt, 134.8 mW of it in the memories (their views'
 clock-pin energy, 69.8 mW, and the 5 mW that the limits add for each), an
 estimate because the memories have typical views only.
 
@@ -532,7 +534,7 @@ The two ECO revisions are scripts on the frozen routed database of the base
 views-eco2`` write their views as above. Macros, pins, grid and clock tree
 stay as they are, and each revision adds, resizes or moves at most 400
 instances. The table gives what differs from the base, measured on layout
-L21.
+L25.
 
 .. list-table:: Differences from the base revision
    :header-rows: 1
@@ -555,11 +557,11 @@ L21.
      - 17 new registers without a reset, on existing clock leaves and scan
        chains
    * - instances added, resized or moved
-     - 93
-     - 376
+     - 114 (113 by sign-off's count)
+     - 381 (377 by sign-off's count)
    * - scan chain lengths
-     - six flops more over the core chains (15,452 flops, shift passes)
-     - 17 flops more over the core chains (15,463 flops, shift passes)
+     - six flops more over the core chains (15,452 flops); the shift check runs on the base alone and was not run on the revision's chains in the L25 release
+     - 17 flops more over the core chains (15,463 flops); the shift check was not run on the revision's chains in the L25 release
    * - timing models
      - ``make views-eco1`` on the revision's layout
      - ``make views-eco2`` on the revision's layout
@@ -570,8 +572,8 @@ L21.
      - as the base (the tree is frozen)
      - as the base (the tree is frozen)
    * - IR drop, VPWR and VGND
-     - 1.35% and 1.32% (24.3 and 23.7 mV), release sign-off run
-     - 1.35% and 1.31% (24.2 and 23.5 mV), release sign-off run
+     - 1.37% and 1.32% (24.7 and 23.8 mV), release sign-off run
+     - 1.37% and 1.32% (24.6 and 23.7 mV), release sign-off run
 
 Protocol obligations
 --------------------

@@ -1,18 +1,109 @@
 Release sign-off
 ================
 
-Layout L21 is the routed base of the current revision (RTL ``d3b79b9``),
-and layout L16 was the base of release 1.0 (tag ``v1.0``). L21's flow
-differs from L16's in the clock gate copies, split by estimated load, the
-AXI clock's delay cells ahead of its trunk, the routed repair's 1.35 ns slew
-margin and the stage that puts clock gate copies back on their gate's
-enable (run records *Clock tree* and *Logic checks on the stitched
-layout*). ``make signoff SIGNOFF_ARGS=--record`` builds a release in a
-clean clone with an empty ``build/``. It synthesizes the base and both
-revisions, lays out the base to GDS and writes its views, runs the
-project's own checks, lays out ECO 1 and ECO 2 on the base's routed
-database, and runs the sign-off command on each, writing
-``runs/signoff.csv``.
+Layout L25 is the routed base of the current revision (RTL ``d3b79b9``),
+layout L21 the base of the release before it (tag ``v1.1``), and layout L16
+was the base of release 1.0 (tag ``v1.0``). L25's flow differs from L21's in
+the routed stages' timing on their extraction, the clock trunk held where
+the tree stage puts it, and the routed repair's last route of detoured nets
+past a limit (run records *Clock tree* and *Route closure*); its ECO layout
+also re-homes new flops to a clock leaf with room and routes the nets of any
+router violation again (run record *ECO layout*). ``make signoff
+SIGNOFF_ARGS=--record`` builds a release in a clean clone with an empty
+``build/``. It synthesizes the base and both revisions, lays out the base to
+GDS and writes its views, runs the project's own checks, lays out ECO 1 and
+ECO 2 on the base's routed database, and runs the sign-off command on each,
+writing ``runs/signoff.csv``.
+
+Layout L25
+----------
+
+The run of commit ``cecc4e4`` started at 03:07 on 2026-12-22 and ended
+at 04:53, 1 hour 46 minutes later; a CI run of commit ``dcffecc`` (the same
+flow) ran beside it. Its base has the final DEF of layout L25 and of the CI
+run (sha256 ``949f80a7...``).
+
+.. list-table:: Sign-off, release run of ``cecc4e4``
+   :header-rows: 1
+
+   * - Figure
+     - Base (L25)
+     - ECO 1
+     - ECO 2
+   * - verdict
+     - OPEN, 29 checks pass
+     - OPEN, 29 checks pass
+     - OPEN, 25 checks pass
+   * - setup at ss, ``func``
+     - -1.1447 ns, 609 of 36,291 endpoints
+     - -1.2478 ns, 632 of 36,303
+     - -2.4389 ns, 759 of 36,313
+   * - hold, worst corner
+     - +0.106 ns
+     - +0.106 ns
+     - +0.106 ns
+   * - slew and load misses at ss
+     - 0
+     - 0
+     - 0
+   * - clock pins over 150 ps at tt
+     - 0, worst 131.69 ps
+     - 0, worst 146.22 ps (``no_fold[0]``)
+     - 0, worst 131.69 ps
+   * - instances changed (sign-off's count)
+     - n/a
+     - 113
+     - 377
+   * - bench
+     - 16 of 16 items
+     - 16 of 16 items
+     - 15 of 16, ``review_fetch`` fails at the E4 test
+   * - coverage, lines and branches
+     - 100%, 98.81%
+     - 100%, 98.82%
+     - not measured
+   * - mutants, all and control
+     - 30 of 30, 19 of 20 (91 survives)
+     - 30 of 30, 19 of 20 (91 survives)
+     - not measured
+   * - IR drop, ``VPWR`` and ``VGND``
+     - 1.36%, 1.31%
+     - 1.37%, 1.32%
+     - 1.37%, 1.32%
+   * - power at tt on the workload
+     - 230.1 mW
+     - 231.4 mW
+     - 230.9 mW
+   * - DRC, LVS, antenna, routing, equivalence
+     - pass
+     - pass
+     - pass
+
+The base's run ends::
+
+   OPEN  slack        47 of 48 items passed, 193 s
+           fail setup/func/ss_100C_1v60: -1.1447 ns (at least 0), ex_op[0] to u_decode_out.dec_valid[1]$_DFFE_PN0P_/D; 609 of 36291 endpoints miss, by 289.6 ns in all
+   SIGNOFF OPEN cieza_ifu (not signed off): 29 passed; open: slack; not applicable: frozen, levels, faults, record
+
+The ECO 1 run ends::
+
+   SIGNOFF OPEN cieza_ifu-eco1 (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+
+The ECO 2 run ends::
+
+   SIGNOFF OPEN cieza_ifu-eco2 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, slack; not applicable: rebuilt, levels, faults, record
+
+ECO 2's bench, coverage, mutants and gate-level misses are the E4 test, and
+its slack miss is the revision's own setup. Every miss stands in
+``signoff/pending``. The layout script counted 114 instances for ECO 1
+against sign-off's 113. ECO 1's worst clock pin (146.22 ps) is the no-fold
+flop that stayed on a leaf past its load bound (43.9 fF of 39.6) because no
+nearer leaf had room; it is within the limit, with 3.8 ps to spare.
+
+An earlier run of commit ``1e023e6`` built the same base and failed its
+``rebuilt`` check, since the committed views were still L21's, and its ECO 1
+layout stopped on router violations (run record *ECO layout*); it was
+stopped, and commits ``4cae681`` and ``10b7e09`` fixed both.
 
 Layout L21
 ----------

@@ -349,3 +349,13 @@ stand beside this table.
      - 0 (sign-off)
      - 832,845 (base, sign-off)
      - *Release sign-off*
+   * - release: ``make signoff`` in a clean clone on layout L25, base and both revisions
+     - ``cecc4e4``
+     - GDS of all three, whole sign-off runs
+     - sign-off -1.1447 (base), -1.2478 (ECO 1), -2.4389 (ECO 2)
+     - -289.6 (base, sign-off)
+     - +0.106 (sign-off)
+     - 12,852 tracks (base)
+     - 0 (sign-off)
+     - 821,717 (base, sign-off)
+     - *Release sign-off*

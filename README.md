@@ -13,46 +13,46 @@ in sky130hd at 104 MHz, with 13 SRAM macros in a 4:1 strip.
 
 ![Routed layout](doc/images/routed_layout.png)
 
-The picture shows layout L21, the routed base of this revision (RTL
+The picture shows layout L25, the routed base of this revision (RTL
 `d3b79b9`), drawn by `make readme-picture`, which also copies the global
 route's congestion map to `doc/images/congestion_map.png`. `make signoff`
-from a clean checkout of commit `741370a` rebuilt it, laid out both ECO
+from a clean checkout of commit `cecc4e4` rebuilt it, laid out both ECO
 revisions on it and ran the whole sign-off command on each (run record
 *Release sign-off*). The block is **not signed off**: setup misses on the
-base and both revisions, the clock bounds of the plan miss, and ECO 2 also
-misses the clock pins' slew and its resteer-order test. Each miss stands in
-`signoff/pending` with its figure. The verdicts are SIGNOFF OPEN for the
-base (29 checks pass), for ECO 1 (29 pass) and for ECO 2
-(24 pass), with every failing item listed. Release 1.0 (tag `v1.0`,
-layout L16) is described in the same record.
+base and both revisions, the clock bounds of the plan and the room for
+ECO 2 miss, and ECO 2 also misses its resteer-order test. Each sign-off
+miss stands in `signoff/pending` with its figure. The verdicts are SIGNOFF
+OPEN for the base (29 checks pass), for ECO 1 (29 pass) and for ECO 2 (25
+pass), with every failing item listed. Releases 1.0 (tag `v1.0`, layout
+L16) and 1.1 (tag `v1.1`, layout L21) are described in the same record.
 
 ## Targets and results
 
-Base revision, layout L21, whole sign-off run of the release (`--record`,
+Base revision, layout L25, whole sign-off run of the release (`--record`,
 figures in `runs/signoff.csv`) unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 9.615 ns, slack >= 0 | `func` -1.335 ns, 622 of 36,291 endpoints (`gen_thread[0].u_queue.iq_head[1]` to `u_decode_out.source1[6]`); `shift` met | sign-off, L21 |
-| Reset recovery and removal | slack >= 0 | met in both modes | sign-off, L21 |
-| Hold, 50 ps uncertainty | slack >= 0 at every corner | met in both modes, +0.091 ns at ff | sign-off, L21 |
-| Slew and load | Liberty's and the SDC's limits | no miss | sign-off, L21 |
-| Clock pins' slew | 150 ps at tt | no pin over, worst 125.8 ps | sign-off, L21 |
-| Clock insertion and skew | at most 3.5 ns and 0.25 ns at ss (design review L3) | extracted routes: `clk` 4.962 ns latest, 0.450 ns of skew with the memory pins, `axi_clk` skew 0.075 ns (`make check-clocks-routed`); sign-off: `clk` 4.95 ns and `axi_clk` 5.23 ns mean arrival, 0.55 ns of skew, 0.29 ns at the port registers | clock report and sign-off, L21; *Clock tree* |
-| Routing | no router violation, open or short; met1 to met4 | 0 violations, 0 antenna faults; global route 10,519 tracks over after its first pass | sign-off, L21 |
-| DRC and LVS | clean | DRC clean (236 KLayout rules, 0 markers, density not checked), LVS clean (224,105 instances, 63,094 nets, 591 ports); the memories are the kit's black boxes | sign-off, L21 |
-| Decode throughput on hits, six threads | >= 2.0 per cycle | 2.000 per cycle | bench `+test=workload`, sign-off L21 |
-| Resteer to decode on a hit | <= 7 cycles | 6 cycles | bench `+test=workload`, sign-off L21 |
-| One thread on straight code | 2.0 per cycle | 1.992 per cycle | bench `+test=single`, sign-off L21 |
-| Fetch errors | reported, no endless refetch | fault group on `dec_fault`, tested with SLVERR and DECERR mid-traffic | bench `+test=fetch_fault`, sign-off L21 |
-| Size | about 75,000 cells, `THREADS` 2 to 6 | 42,288 logic cells at `THREADS` = 6, the highest accepted | sign-off `size`, L21 |
+| Core clock, setup at ss 1.60 V 100 C | 9.615 ns, slack >= 0 | `func` -1.145 ns, 609 of 36,291 endpoints (`ex_op[0]` to `u_decode_out.dec_valid[1]`); `shift` met | sign-off, L25 |
+| Reset recovery and removal | slack >= 0 | met in both modes | sign-off, L25 |
+| Hold, 50 ps uncertainty | slack >= 0 at every corner | met in both modes, +0.106 ns at ff | sign-off, L25 |
+| Slew and load | Liberty's and the SDC's limits | no miss | sign-off, L25 |
+| Clock pins' slew | 150 ps at tt | no pin over, worst 131.7 ps | sign-off, L25 |
+| Clock insertion and skew | at most 3.5 ns and 0.25 ns at ss (design review L3) | extracted routes: `clk` 4.627 ns latest, 0.509 ns of skew with the memory pins, `axi_clk` skew 0.055 ns (`make check-clocks-routed`); sign-off: `clk` 4.57 ns and `axi_clk` 4.91 ns mean arrival, 0.55 ns of skew, 0.28 ns at the port registers | clock report and sign-off, L25; *Clock tree* |
+| Routing | no router violation, open or short; met1 to met4 | 0 violations, 0 antenna faults; global route 12,852 tracks over after its first pass | sign-off, L25 |
+| DRC and LVS | clean | DRC clean (236 KLayout rules, 0 markers, density not checked), LVS clean (227,275 instances, 63,370 nets, 591 ports); the memories are the kit's black boxes | sign-off, L25 |
+| Decode throughput on hits, six threads | >= 2.0 per cycle | 2.000 per cycle | bench `+test=workload`, sign-off L25 |
+| Resteer to decode on a hit | <= 7 cycles | 6 cycles | bench `+test=workload`, sign-off L25 |
+| One thread on straight code | 2.0 per cycle | 1.992 per cycle | bench `+test=single`, sign-off L25 |
+| Fetch errors | reported, no endless refetch | fault group on `dec_fault`, tested with SLVERR and DECERR mid-traffic | bench `+test=fetch_fault`, sign-off L25 |
+| Size | about 75,000 cells, `THREADS` 2 to 6 | 42,288 logic cells at `THREADS` = 6, the highest accepted | sign-off `size`, L25 |
 | Outline | 4:1, fixed at RTL freeze from 54% starting utilization | core 4,700.28 x 1,175.04 um, die 4,720.52 x 1,196.80 um (5,649,518 um2, the locked limit is 5,649,600) | *Cieza-IFU plan*, Floorplan |
-| Static IR drop | <= 3% per rail, 5 mW per macro | `VPWR` 1.34% (24.1 mV), `VGND` 1.31% (23.5 mV), fed over the 86 met5 strap ends of each rail | sign-off, L21 |
-| Power on the workload | no target | 230.2 mW at tt: 95.4 mW in the cells (43.8 mW of it in the clock tree) and 134.8 mW in the 13 memories. The memories' views charge 13.8 pJ on every edge of each port's clock of a 2 KB memory (5.74 mW each at 104 MHz, 3.99 and 3.91 mW for the 1 KB ones), 69.8 mW in all, and the sign-off limits add 5 mW for each memory on top (65 mW) | sign-off, L21 |
-| Coverage | 90% of lines and branches | 100% of lines (879 of 879), 98.81% of branches (332 of 336) | sign-off, L21 |
-| Mutants caught | 85% of all, 70% in control | 30 of 30 over all modules, 19 of 20 in control logic; 5 and 17 set aside by the command's rule, and 91 survives (proof in run record *Bench quality*) | sign-off, L21 |
-| Equivalence of the routed netlist | proved | routed netlist equal to synthesis at 402 outputs, 15,446 registers and 738 memory inputs, with `scan_en` and `test_mode` at 0; synthesis equal to the RTL (`rtl`); the routed netlist equal to the RTL in CI | sign-off `equiv`, L21; CI |
-| ECO 2 room on the base | >= 0.3 ns at ss | +0.389 ns over the memories that the F0 address feeds (the counters, read in F2, had set -1.084 ns on L16); the routed ECO 2's own path to those pins misses by 1.356 ns | `reports/final.rpt` of L21; *Clock tree* |
+| Static IR drop | <= 3% per rail, 5 mW per macro | `VPWR` 1.36% (24.5 mV), `VGND` 1.31% (23.6 mV), fed over the 86 met5 strap ends of each rail | sign-off, L25 |
+| Power on the workload | no target | 230.1 mW at tt: 95.3 mW in the cells (44.3 mW of it in the clock tree) and 134.8 mW in the 13 memories. The memories' views charge 13.8 pJ on every edge of each port's clock of a 2 KB memory (5.74 mW each at 104 MHz, 3.99 and 3.91 mW for the 1 KB ones), 69.8 mW in all, and the sign-off limits add 5 mW for each memory on top (65 mW) | sign-off, L25 |
+| Coverage | 90% of lines and branches | 100% of lines (879 of 879), 98.81% of branches (332 of 336) | sign-off, L25 |
+| Mutants caught | 85% of all, 70% in control | 30 of 30 over all modules, 19 of 20 in control logic; 5 and 17 set aside by the command's rule, and 91 survives (proof in run record *Bench quality*) | sign-off, L25 |
+| Equivalence of the routed netlist | proved | routed netlist equal to synthesis at 402 outputs, 15,446 registers and 738 memory inputs, with `scan_en` and `test_mode` at 0; synthesis equal to the RTL (`rtl`); the routed netlist equal to the RTL in CI | sign-off `equiv`, L25; CI |
+| ECO 2 room on the base | >= 0.3 ns at ss | -1.269 ns at `u_tag_w1.u_macro/csb1`: the `ex_` input delay, 1.922 ns of the base's buffers on the decode's inputs, the revision's decode and select (1.42 ns) and 1.563 ns of trunk; the estimate left the input buffers out until L24 (+0.389 ns on L21, where the routed ECO 2's own path missed by 1.356 ns) | `reports/final.rpt` of L25; *ECO layout* |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
@@ -65,27 +65,31 @@ off with their own configurations in the same release run.
 |---|---|---|
 | Bench on the patched RTL | sign-off bench 16 of 16 items; `decode_ipc` 2.000, 1.985 with one thread's bit set, `resteer_cycles` 6; 100% of lines, 98.82% of branches, mutants 30 of 30 and 19 of 20 in control (91 survives) | sign-off bench 15 of 16 items: `run/test=review_fetch` fails at the resteer-order test of design review E4, as listed; `decode_ipc` 2.000, `resteer_cycles` 5 (goal at most 5); coverage and mutants cannot be measured while that run fails |
 | Equivalence, routed netlist to patched RTL | equal (`equiv`: routed to synthesized netlist; `rtl`: synthesized netlist to patched RTL) | equal (`equiv` and `rtl`, as for ECO 1), after the fix of the difference step (run record *ECO layout*) |
-| Layout on L21 | 93 instances changed (limit 400), 0 router violations, 0 antenna nets | 376 instances changed by the layout script's count, 369 by sign-off's (limit 400), 0 router violations, 0 antenna nets |
-| Sign-off | SIGNOFF OPEN, 29 checks pass; setup -1.3547 ns on 653 endpoints (the base's path); no slew or clock pin miss; IR 1.35% and 1.32%, 231.4 mW | SIGNOFF OPEN, 24 checks pass; setup -2.416 ns on 774 endpoints (`u_memory.u_refill.stage_last` to `u_fetch.f1_own[1]`), 9 clock pins over 150 ps (worst 161.57 ps), the E4 test in bench and gate-level runs, coverage and mutants; no slew miss; IR 1.35% and 1.31%, 230.9 mW |
+| Layout on L25 | 114 instances changed by the layout script's count, 113 by sign-off's (limit 400), 0 router violations after the script routed the 39 nets of the router's 26 violations again, 0 antenna nets | 381 instances changed by the layout script's count, 377 by sign-off's (limit 400), 0 router violations, 0 antenna nets |
+| Sign-off | SIGNOFF OPEN, 29 checks pass; setup -1.2478 ns on 632 endpoints (the base's path, `ex_op[0]` to `u_decode_out.dec_valid[1]`); no slew or clock pin miss (worst 146.22 ps); IR 1.37% and 1.32%, 231.4 mW | SIGNOFF OPEN, 25 checks pass; setup -2.4389 ns on 759 endpoints (`u_memory.u_axi_up_sync.q` to `u_fetch.f1_own[3]`), the E4 test in bench and gate-level runs, coverage and mutants; no slew or clock pin miss (worst 131.69 ps); IR 1.37% and 1.32%, 230.9 mW |
 
 ## What is open
 
-- Setup misses by 1.335 ns at ss on 622 endpoints: the resteer paths from
+- Setup misses by 1.145 ns at ss on 609 endpoints: the resteer paths from
   the `ex_` inputs and `dec_ready` into the fetch addresses, queues and
-  decode choice across the spine, and the decode choice's deep logic from
-  the queue heads. Each input path loses 0.4 to 0.6 ns to the derated clock
-  insertion. Three attempts are recorded without closure (clock structure,
-  placement by wire length, routed repair rounds), and L21 gave up 0.076 ns
-  of worst slack against L16 for its clean slew and clock pins.
-- The clock's insertion (4.962 ns) and skew (0.450 ns) at ss miss the
-  plan's bounds of 3.5 and 0.25 ns (run record *Clock tree*).
-- Global routing overflows by 10,519 tracks after its first pass, before
+  decode choice across the spine, the decode choice's deep logic from the
+  queue heads, and the counter's read into the decode output. Each input
+  path loses 0.4 to 0.6 ns to the derated clock insertion. Three attempts
+  are recorded without closure (clock structure, placement by wire length,
+  routed repair rounds); L25's clock root at the port gained 0.19 ns
+  against L21 (run record *Clock tree*).
+- The clock's insertion (4.627 ns) and skew (0.509 ns) at ss miss the
+  plan's bounds of 3.5 and 0.25 ns. The registers under one tap alone spread
+  by up to 0.27 ns, and a balance of the taps on the extracted routes (L23)
+  cost setup (run record *Clock tree*).
+- Global routing overflows by 12,852 tracks after its first pass, before
   detailed routing, which ends clean.
-- ECO 2's own path from the `ex_` inputs to the memories' port 1 address
-  misses by 1.356 ns on L21, though the base's room estimate for it is
-  +0.389 ns, and its worst setup is -2.416 ns on 774 endpoints. Its 17 flops push 9
-  clock pins over 150 ps at tt. ECO 2's layout now takes 376 of its 400
-  instances.
+- The room for ECO 2 on the base is -1.269 ns against the 0.3 ns asked,
+  now that the estimate counts the base's buffers on the revision's inputs
+  (1.922 ns on L25), and ECO 2's worst setup is -2.4389 ns on 759
+  endpoints. Its layout takes 381 of its 400 instances. Its new flops now go
+  to a clock leaf with room after legalization, and no clock pin passes
+  150 ps (run record *ECO layout*).
 - The decode port serves restarting threads round-robin where the ECO 2
   section of the interface asks for resteer order, so two resteers with a
   held decode offer can miss their bound (design review E4). The ECO 2
@@ -117,10 +121,10 @@ sign-off command's early check on the placed design, its sdc, constrained,
 macros, grid, routing and slack checks on the routed layout, and the
 equivalence check of the routed netlist. A sign-off item, floorplan item or
 clock bound that fails passes CI only if `signoff/pending` lists it. At
-commit `70e110e` it passed all 9 steps in a fresh clone with an empty HOME,
-in 31 minutes beside a release run (1,352 s of them in the layout), and the
-layout that it built has the same final DEF as layout L21 (sha256
-`280ec37a...`). At commit `741370a`, which added the ECO difference step's fix, it passed all 9 steps again in 30 minutes with the same final DEF.
+commit `dcffecc` it passed all 9 steps in a fresh clone with an empty HOME,
+in 33 minutes of steps beside a release run (1,105 s of them in the layout),
+and the layout that it built has the same final DEF as layout L25 and the
+release run (sha256 `949f80a7...`).
 
     make signoff
 
