@@ -102,7 +102,13 @@ off with their own configurations in the same release run.
   same reset, but the sign-off command's prover did not settle it in its
   time (run record *Bench quality*).
 
-Each miss stands in `signoff/pending` with its figure. The review table is
+- The locked limits plan 100,000 cells where the requirements plan about
+  75,000; the size check passes under either (42,288 logic cells), and the
+  item stays listed as `limits.cells`.
+
+Each sign-off miss and clock bound stands in `signoff/pending` with its
+figure; the room for ECO 2 is the flow's own estimate, kept open in design
+review row L2. The review table is
 the *Cieza-IFU design review* in `doc/`, and the run table is *Runs* in
 `runs/`. The block is one flat level, so flat timing across a hierarchy does
 not apply.
