@@ -429,3 +429,54 @@ not traced path by path, and the worst path moved from the decode choice
 to ``ex_op[0]``. L25 went into the flow. Both clock
 bounds still miss (4.627 against 3.5 ns, 0.509 against 0.25 ns).
 
+
+The tree builder's settings (trials on L25's placement)
+-------------------------------------------------------
+
+On the extracted L25 tree, the latest register's clock passes the port,
+six trunk inverters (2.45 ns to the tap), a tap delay cell, four levels of
+the tree builder and the gate copy. The builder's levels take 0.29 to
+0.55 ns each, and most of its buffers drive only one to five sinks, so we
+tried to make its trees shallower. Each trial ran the clock tree stage
+again on the placement of the release's L25 (commit ``cecc4e4``), with
+nothing else changed, and was judged by the tap arrivals and the setup
+slack that the stage reports (slow corner, placed wires). None went into
+the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Builder levels
+     - Latest tap after delay cells
+     - Setup after the stage
+   * - L25 as released
+     - 3 to 5
+     - 4.072 ns
+     - -0.929 ns
+   * - clusters of 40 sinks within 120 um, ``clkbuf_8`` and ``clkbuf_16`` only
+     - 3 to 5
+     - 4.119 ns
+     - -0.928 ns
+   * - skew bound of 0.12 ns in place of 0.25 ns
+     - 3 to 5, the same trees
+     - 4.072 ns
+     - -0.929 ns
+   * - the layout tool's own command for evening out a standing tree, after the tap balance
+     - no cell changed
+     - 4.072 ns
+     - -0.929 ns
+   * - 32 taps in place of 16
+     - stopped in the tap balance
+     - n/a
+     - n/a
+
+The builder picks its levels itself, and its skew bound limits only the
+skew that it spends on purpose, so neither setting reaches the levels or
+the balance. The evening command left our tree as it was. With 32 taps the
+end taps of the strip hold almost no registers, and the balance step
+stopped on a tap without any. A shallower tree would need the levels below
+the taps built by our own script, as the trunk is. The stage delays above
+put even two levels and the gate near 1.2 ns below a tap at 2.45 ns, so the
+3.5 ns bound stays out of reach with this trunk (*Cieza-IFU plan*,
+Clocks).

@@ -578,3 +578,80 @@ and clock checks:
 ECO 1's worst path is the base's (-1.1447 ns there): the revision's cells
 load the ``ex_op[0]`` input buffer, whose output comes 0.058 ns later. These
 runs used 4 layout threads; the release runs use 8.
+
+Trials on layout L25 (not kept)
+-------------------------------
+
+Four changes to the revisions' layout were tried on the release's L25
+databases (commit ``cecc4e4``), each judged by sign-off's quick run
+(``--only frozen,slack,electrical,clocks``). None went in.
+
+The difference step picks, among base nets of one value, the one with the
+fewest buffers behind its logic, and ties go by name. An inverter that
+starts a new value reset that count to zero, so in an inverter tree every
+net of a value tied and the name decided. ECO 2's loads on the ``ex_``
+inputs could therefore sit deep in the base's trees of repair inverters.
+Trial A counts inverters too, so the net nearest the tree's root wins. It
+brought ECO 2's paths from those inputs to ``u_lookup.f1_pc`` and the port 1
+addresses from -1.70 to -0.85 ns. But repair then split ECO 2's new load
+on the ``ex_kind[0]`` input net behind two new inverters, and the base's
+own paths from that input fell from -1.14 to -1.65 ns. For ECO 1, the new
+no-fold flops took the core reset's trunk net, and removal missed by
+0.167 ns at ss.
+
+Trial B adds two rules to A. A base net that reaches new cells only through
+an isolation buffer keeps its buffering in repair, and a new register's
+reset pin moves to the nearest reset leaf that drives base registers with
+the same value. The ``ex_kind[0]`` paths came back to the base's figure,
+and the no-fold flops' reset pins moved to ``rst_tree_wewe_net``, 102 to
+131 um from a register on it, with removal met.
+
+Trial C adds an RTL change of ECO 2 and a rule for new loads. The conflict
+with a port 0 tag write compared ``ex_target`` with port 0's address,
+which settles late behind the write grant, and that compare sat on the
+worst path from ``u_memory.u_axi_up_sync.q``. The change compares
+``ex_target`` with the refill's set and the lock's set ahead of the grant,
+which then only selects. A formal check found the two forms equal
+whenever ``clear_held`` is low (k-induction, in a scratch folder), the
+bench gave the same results (11 of 12
+runs pass, and ``test=review_fetch`` fails with the same three errors), and
+the equivalence check of the revision's netlist passed. The new loads
+rule moves a new cell's input to the buffer of its base tree that brings the
+value soonest, counting 0.5 ns a millimetre from that buffer, where it had
+taken the nearest buffer. The nearest buffer of ``ex_target[10]`` had been
+a hold buffer, which put ``ex_target`` 0.56 ns later at the new compare
+(-3.26 ns at ``u_fetch.f1_own[2]`` with B's rules alone). Trial D is C
+without A's net choice.
+
+.. list-table:: Setup at ss, ``func``, sign-off's quick runs
+   :header-rows: 1
+
+   * - Trial
+     - ECO 1 (instances)
+     - ECO 2 (instances)
+   * - release
+     - -1.2478 ns (114)
+     - -2.4389 ns (381)
+   * - A
+     - -1.2978 ns, removal -0.167 ns (82)
+     - -2.3983 ns (391)
+   * - B
+     - -1.4205 ns (81)
+     - -2.4095 ns (338)
+   * - C
+     - -1.4205 ns (81)
+     - -2.2282 ns (386)
+   * - D
+     - -1.2636 ns, 8 slew misses (123)
+     - -2.4907 ns (371)
+
+Instances are the layout script's counts. In C, ECO 2's worst path runs
+from ``ex_target[7]`` through a ``clkinv_1`` of the base, the isolation
+buffer, the compare and the select to ``u_fetch.f1_own[2]``, and the next
+classes are ``u_lookup.f2_pc`` to ``u_fetch.rr_grant`` (-1.47 ns) and
+``ex_ras_push`` to ``u_lookup.f1_pc`` (-1.24 ns). ECO 1's worst path in B
+and C is new: ``ex_kind[0]`` through a ``buf_2`` isolation buffer behind
+the loaded input buffer to ``no_fold[0]``. The best trial for ECO 2 (C) costs
+ECO 1 0.17 ns, so the changes move the two revisions in opposite
+directions, and the release's layout script and RTL patches stand. How far
+two runs of the same script can differ was not measured.

@@ -171,3 +171,90 @@ ends by extracting once more and routing again every net that has a pin
 past its slew or load limit and more than three times its half perimeter
 (plus 100 um) of wire. On L25 it found this net alone and left no pin past
 a limit.
+
+Where the late paths lose their time (layout L25)
+-------------------------------------------------
+
+The layout tool's report of failing paths splits each register's worst
+path into launch, logic, buffers and wire, and gives the delay that the
+best buffered wire over the same distance would take. We ran it on the
+release's L25 database (commit ``cecc4e4``) with sign-off's slow-corner
+extraction and the flow's constraints, where the timer read -1.111 ns
+against sign-off's -1.1447 ns. It lists 74 registers and ports that miss,
+and every one of them would meet if its buffers and wire took the best
+wire's delay. The logic alone fits the period in each case.
+
+.. list-table:: Worst registers, delays in ps
+   :header-rows: 1
+
+   * - Register (start)
+     - Slack
+     - Logic
+     - Buffers
+     - Wire
+     - Best wire
+     - Distance and length (um)
+   * - ``u_decode_out.source0`` (``u_counter`` read)
+     - -1,111
+     - 2,956
+     - 795
+     - 495
+     - 47
+     - 196 and 1,847
+   * - ``u_lookup.f2_tac`` (``u_tac_lo`` read)
+     - -1,083
+     - 459
+     - 3,038
+     - 993
+     - 586
+     - 2,191 and 3,496
+   * - ``u_decode_out.dec_valid`` (``ex_op[0]``)
+     - -1,031
+     - 2,605
+     - 852
+     - 902
+     - 198
+     - 862 and 1,180
+   * - ``u_fetch.fetch_pc``, 180 bits (``u_counter`` read)
+     - -995
+     - 2,278
+     - 1,048
+     - 772
+     - 128
+     - 499 and 1,530
+   * - ``gen_thread[2].u_queue.iq_tail`` (``ex_op[1]``)
+     - -995
+     - 1,819
+     - 1,599
+     - 462
+     - 175
+     - 832 and 1,625
+
+Over the 74, the paths span 0.18 to 2.8 mm of the strip (0.96 mm median),
+their routes are 1.03 to 16.6 times as long as that distance (1.34 median),
+and their buffers and wire cost 600 to 2,200 ps a millimetre (1,300 median)
+against 205 to 270 for the best. So the miss is set by
+buffering and detours on long routes through the crowded middle of the
+spine (the congestion map), not by logic depth.
+
+One cause was found on the ``u_lookup.f2_tac`` path. The routed repair
+stage's slew repair, working on a net that broke the 1.35 ns slew bound,
+turned the ``buf_16`` ``load_slew39211`` into a ``clkbuf_1`` and put three
+more buffers within a few microns behind it, each driving only the next
+(3 to 8 fF), and the setup rounds added more. A trial stage removed
+buffers of late nets (under 0.3 ns of slack) that drive only another
+buffer within 20 um, once before and once after the slew repair, and let
+the setup rounds buffer those nets again. It found four each time and moved
+the flow's final report from -1.229 to -1.219 ns (-361.8 to -359.9 ns in
+all), which is within the noise of the stage, so it was not kept.
+
+A second trial ran the placement repair, clock tree and global route
+stages at the layout tool's higher repair effort from L25's placement. At
+the clock tree stage setup read -1.049 ns (-110.9 ns in all) against
+-0.929 ns (-132.2 ns); after the global route's repair it read -2.705 ns
+(-396.6 ns in all) against -2.515 ns (-592.3 ns), with 10,606 tracks of
+overflow against 12,852. The worst slack moved the wrong way at both
+stages, so routing was not started and the setting stays off.
+
+Not checked: sign-off on either trial, and whether the best-wire delays
+that the report assumes can be reached through the spine's congestion.

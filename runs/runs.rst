@@ -359,3 +359,43 @@ stand beside this table.
      - 0 (sign-off)
      - 821,717 (base, sign-off)
      - *Release sign-off*
+   * - clock tree builder trials on L25's placement: larger clusters, tighter skew bound, the layout tool's tree evening (not kept)
+     - ``cecc4e4`` and trial settings
+     - clock tree
+     - -0.928 to -0.929 (flow, placed)
+     - -127.3 to -132.2 (flow)
+     - not read
+     - n/a
+     - n/a
+     - n/a
+     - *Clock tree*
+   * - stacked buffers removed in the routed repair on L25 (not kept)
+     - ``cecc4e4`` and a trial stage
+     - GDS (flow only)
+     - -1.219 (flow final report)
+     - -359.9 (flow)
+     - not read
+     - n/a
+     - not run
+     - n/a
+     - *Route closure*
+   * - higher repair effort from L25's placement (not kept)
+     - ``cecc4e4`` and a trial setting
+     - global route
+     - -2.705 (flow, global route)
+     - -396.6 (flow)
+     - +0.101 (flow)
+     - 10,606 tracks
+     - n/a
+     - n/a
+     - *Route closure*
+   * - ECO layout trials A to D on L25 (not kept)
+     - ``cecc4e4`` and trial changes
+     - GDS of both revisions, sign-off quick runs
+     - -1.2636 to -1.4205 (ECO 1), -2.2282 to -2.4907 (ECO 2)
+     - n/a
+     - +0.106 (sign-off, where met)
+     - n/a
+     - not run
+     - n/a
+     - *ECO layout*
