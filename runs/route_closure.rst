@@ -238,10 +238,9 @@ buffering and detours on long routes through the crowded middle of the
 spine (the congestion map), not by logic depth.
 
 One cause was found on the ``u_lookup.f2_tac`` path. The routed repair
-stage's slew repair, working on a net that broke the 1.35 ns slew bound,
-turned the ``buf_16`` ``load_slew39211`` into a ``clkbuf_1`` and put three
-more buffers within a few microns behind it, each driving only the next
-(3 to 8 fF), and the setup rounds added more. A trial stage removed
+stage's slew and load repair turned the ``buf_16`` ``load_slew39211`` into a
+``clkbuf_1`` with three new buffers behind it, and after the setup rounds
+five buffers stood in a row there, each driving only the next (4 to 13 fF). A trial stage removed
 buffers of late nets (under 0.3 ns of slack) that drive only another
 buffer within 20 um, once before and once after the slew repair, and let
 the setup rounds buffer those nets again. It found four each time and moved
