@@ -255,5 +255,11 @@ the clock tree stage setup read -1.049 ns (-110.9 ns in all) against
 overflow against 12,852. The worst slack moved the wrong way at both
 stages, so routing was not started and the setting stays off.
 
+A third trial let the placement repair spend half as much area again per
+unit of period (30 against the flow's 20) and ran every stage from
+placement to the end. At the clock tree stage setup read -2.251 ns against
+-0.929 ns, and the flow's final report read -1.420 ns (-465.7 ns in all)
+against -1.229 ns (-361.8 ns), so the setting stays at 20.
+
 Not checked: sign-off on either trial, and whether the best-wire delays
 that the report assumes can be reached through the spine's congestion.

@@ -389,6 +389,16 @@ stand beside this table.
      - n/a
      - n/a
      - *Route closure*
+   * - more area per unit of period in the placement repair on L25 (not kept)
+     - ``cecc4e4`` and a trial setting
+     - GDS (flow only)
+     - -1.420 (flow final report)
+     - -465.7 (flow)
+     - not read
+     - n/a
+     - not run
+     - n/a
+     - *Route closure*
    * - ECO layout trials A to D on L25 (not kept)
      - ``cecc4e4`` and trial changes
      - GDS of both revisions, sign-off quick runs
