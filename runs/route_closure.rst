@@ -253,7 +253,8 @@ the clock tree stage setup read -1.049 ns (-110.9 ns in all) against
 -0.929 ns (-132.2 ns); after the global route's repair it read -2.705 ns
 (-396.6 ns in all) against -2.515 ns (-592.3 ns), with 10,606 tracks of
 overflow against 12,852. The worst slack moved the wrong way at both
-stages, so routing was not started and the setting stays off.
+stages, so routing was not started and the setting stays off at those
+stages.
 
 A third trial let the placement repair spend half as much area again per
 unit of period (30 against the flow's 20) and ran every stage from
@@ -261,5 +262,43 @@ placement to the end. At the clock tree stage setup read -2.251 ns against
 -0.929 ns, and the flow's final report read -1.420 ns (-465.7 ns in all)
 against -1.229 ns (-361.8 ns), so the setting stays at 20.
 
-Not checked: sign-off on either trial, and whether the best-wire delays
-that the report assumes can be reached through the spine's congestion.
+A fourth trial built the layout from a clean build of commit ``b674e95``
+with the higher effort set only at the global route's repair and in the
+routed repair rounds (placement and clock tree as L25's). After the global
+route setup read -1.547 ns (-355.9 ns in all) against -2.515 ns
+(-592.3 ns), with the same 12,852 tracks of overflow, and the flow's final
+report read -1.032 ns (-347.0 ns) against -1.229 ns (-361.8 ns). Sign-off's
+slack, electrical and clock checks on its final DEF:
+
+.. list-table:: Fourth trial against L25, sign-off at ss
+   :header-rows: 1
+
+   * - Item
+     - L25 (release)
+     - Fourth trial
+   * - setup, ``func``
+     - -1.1447 ns, 609 endpoints, -289.6 ns
+     - -1.05 ns, 605 endpoints, -280.7 ns
+   * - recovery, ``shift``
+     - met
+     - -0.24765 ns, 2 of 1,130 endpoints
+   * - electrical, clocks
+     - pass
+     - pass (19 of 19, 16 of 16)
+
+The new miss runs from ``axi_rst_n`` through its tree's trunk and then
+eleven buffers in a row (loads of 2 to 155 fF) to
+``u_memory.u_axi_reset_bridge.stage1``, 4.06 ns from the port, arriving at
+13.114 ns against 12.867 ns required with the shift mode's 1.2 ns of
+uncertainty. The layout is timed in the functional mode alone, whose
+uncertainty on ``clk`` is 0.289 ns, so with the same delays the repair
+would have seen about 0.66 ns of slack on this path. The setting was taken out again, since it trades
+a met check for 0.095 ns of setup. A fifth trial adds to the layout's
+constraints the two reset-bridge bounds less the shift mode's extra
+uncertainty (8.704 ns from ``axi_rst_n`` to ``clk``, 8.800 ns from
+``rst_n`` to ``axi_clk``) with the same effort setting; its figures follow
+below when it has run.
+
+Not checked: sign-off on the first three trials, and whether the
+best-wire delays that the report assumes can be reached through the spine's
+congestion.

@@ -399,6 +399,16 @@ stand beside this table.
      - not run
      - n/a
      - *Route closure*
+   * - higher repair effort at the global route and routed repair on L25's tree (not kept)
+     - ``b674e95`` and a trial setting
+     - GDS (flow), sign-off slack, electrical and clocks
+     - -1.05 setup, -0.24765 recovery in ``shift`` (sign-off)
+     - -280.7 (sign-off)
+     - met (sign-off)
+     - 12,852 tracks
+     - not run
+     - n/a
+     - *Route closure*
    * - ECO layout trials A to D on L25 (not kept)
      - ``cecc4e4`` and trial changes
      - GDS of both revisions, sign-off quick runs
