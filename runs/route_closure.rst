@@ -293,11 +293,19 @@ eleven buffers in a row (loads of 2 to 155 fF) to
 uncertainty. The layout is timed in the functional mode alone, whose
 uncertainty on ``clk`` is 0.289 ns, so with the same delays the repair
 would have seen about 0.66 ns of slack on this path. The setting was taken out again, since it trades
-a met check for 0.095 ns of setup. A fifth trial adds to the layout's
-constraints the two reset-bridge bounds less the shift mode's extra
-uncertainty (8.704 ns from ``axi_rst_n`` to ``clk``, 8.800 ns from
-``rst_n`` to ``axi_clk``) with the same effort setting; its figures follow
-below when it has run.
+a met check for 0.095 ns of setup. A fifth trial added to the constraints of synthesis and layout the two
+reset-bridge bounds less the shift mode's extra uncertainty (8.704 ns from
+``axi_rst_n`` to ``clk``, 8.800 ns from ``rst_n`` to ``axi_clk``) with the
+same effort setting, and ran every stage from synthesis on commit
+``94b4a6e``. The netlist and placement moved with the constraints: at the
+clock tree stage setup read -0.996 ns (-118.4 ns in all) and after the
+global route -1.719 ns (-428.7 ns), with 11,772 tracks of overflow after
+the first routes against 12,160 on the fourth trial. Detailed routing then
+stopped after 5 of its 16 rounds with 1,572 violations, the router
+judging its count (2,196 to 2,264 over 16 passes) too slow to reach zero,
+and the route repair stage
+stopped when extraction found 4,330 faults. No sign-off ran on it, and it
+was not kept. The cause of the stalled routing was not read.
 
 Not checked: sign-off on the first three trials, and whether the
 best-wire delays that the report assumes can be reached through the spine's

@@ -409,6 +409,16 @@ stand beside this table.
      - not run
      - n/a
      - *Route closure*
+   * - the fourth trial with reset-bridge bounds for the shift mode (not kept)
+     - ``94b4a6e`` and trial changes
+     - detailed route, stopped with 1,572 violations
+     - -1.719 (flow, global route)
+     - -428.7 (flow)
+     - +0.102 (flow)
+     - 11,772 tracks
+     - 1,572
+     - n/a
+     - *Route closure*
    * - ECO layout trials A to D on L25 (not kept)
      - ``cecc4e4`` and trial changes
      - GDS of both revisions, sign-off quick runs
