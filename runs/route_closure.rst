@@ -297,15 +297,19 @@ a met check for 0.095 ns of setup. A fifth trial added to the constraints of syn
 reset-bridge bounds less the shift mode's extra uncertainty (8.704 ns from
 ``axi_rst_n`` to ``clk``, 8.800 ns from ``rst_n`` to ``axi_clk``) with the
 same effort setting, and ran every stage from synthesis on commit
-``94b4a6e``. The netlist and placement moved with the constraints: at the
-clock tree stage setup read -0.996 ns (-118.4 ns in all) and after the
+``94b4a6e``. The synthesized netlist came out the same as the fourth
+trial's (the same SHA-256), and the placement moved with the constraints:
+at the clock tree stage setup read -0.996 ns (-118.4 ns in all) and after the
 global route -1.719 ns (-428.7 ns), with 11,772 tracks of overflow after
 the first routes against 12,160 on the fourth trial. Detailed routing then
 stopped after 5 of its 16 rounds with 1,572 violations, the router
 judging its count (2,196 to 2,264 over 16 passes) too slow to reach zero,
 and the route repair stage
 stopped when extraction found 4,330 faults. No sign-off ran on it, and it
-was not kept. The cause of the stalled routing was not read.
+was not kept. A sixth run put the same two bounds into a file that the
+layout alone reads, on the fourth trial's synthesis, and gave the same
+placement (the same DEF) and the same figures at every stage up to the same
+stall. The cause of the stalled routing was not read.
 
 Not checked: sign-off on the first three trials, and whether the
 best-wire delays that the report assumes can be reached through the spine's
