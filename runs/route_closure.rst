@@ -309,7 +309,11 @@ stopped when extraction found 4,330 faults. No sign-off ran on it, and it
 was not kept. A sixth run put the same two bounds into a file that the
 layout alone reads, on the fourth trial's synthesis, and gave the same
 placement (the same DEF) and the same figures at every stage up to the same
-stall. The cause of the stalled routing was not read.
+stall. The router's first call on that run left 3,353 violations, mostly
+shorts on met1 to met4, and put the densest knot at x 2,584 to 2,611 um,
+y 695 to 719 um (218 in three boxes of about 13 um), where more nets cross
+than there are tracks; why the moved placement crowds that spot was not
+read.
 
 Not checked: sign-off on the first three trials, and whether the
 best-wire delays that the report assumes can be reached through the spine's
