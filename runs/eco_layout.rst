@@ -541,7 +541,7 @@ violations on base nets that run along the row at y 696 um near x 2,600 um
 (``_17352_``, ``net3997``, ``u_lookup.f2_tag[37]`` and others, which the
 revision only crowds: the area round them holds 33% cells), the antenna
 rounds that followed could not clear them, and extraction found 6 shorts
-(``RCX-0577``). Its legalization had also moved 27 new cells over 12 rows,
+and kept no parasitics. Its legalization had also moved 27 new cells over 12 rows,
 one of them 267.5 um, since the locked base leaves only short gaps for a
 flop. The layout script now takes the nets named in the router's
 violations, destroys their wires, and routes them again globally and in

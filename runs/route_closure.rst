@@ -115,11 +115,8 @@ first placement reached 3 nm past the die edge. The flow now places them
 against the die boundary. The other four were three shorts and a cut short
 near the decode pins.
 
-Excerpt of ``14_detail_route.log``::
-
-  Completing 100% with 21698 violations.
-  Completing 100% with 476 violations.
-  [WARNING DRT-9976] 2 start(s) in a row left 736 violations or more, and the router rests.
+The router's log lines for these passes stand with the other log excerpts
+under ``tools/`` (*Log excerpts*).
 
 Timing
 ------
