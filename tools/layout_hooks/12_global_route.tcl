@@ -1,3 +1,6 @@
+# The higher repair effort moved setup after this stage from -2.515 to
+# -1.547 ns on L25's tree (run record Route closure).
+set_effort high
 # The clock and reset trunks go first and give way last, each held to a
 # little over its own span, so that congestion in the spine cannot send
 # them round it.

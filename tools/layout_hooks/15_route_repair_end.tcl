@@ -1,3 +1,6 @@
+# The higher repair effort, here and at the global route, moved the final
+# setup from -1.229 to -1.032 ns on L25's tree (run record Route closure).
+set_effort high
 # Setup on the extracted routes: rounds of repair, each routed and extracted
 # again with the kit's worst-case rules and undone if it loses, with the
 # hold margin of the earlier stages and antenna repair after each route.
