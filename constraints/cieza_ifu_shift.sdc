@@ -11,3 +11,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] interface.sdc]
+
+# Reset crossings in this mode
+# The interface gives each reset port one core period to the other domain's
+# bridge, 9.615 ns at 104 MHz. In this mode the reset controller's flops and
+# both clocks run at 40 ns, so the same rule gives one 40 ns period, and the
+# mode's own uncertainty still applies at the bridge.
+set_max_delay 40.0 -from [get_ports rst_n] -to [get_clocks axi_clk]
+set_max_delay 40.0 -from [get_ports axi_rst_n] -to [get_clocks clk]
