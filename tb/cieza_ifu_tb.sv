@@ -1239,6 +1239,7 @@ module cieza_ifu_tb;
   task automatic test_review_fetch();
     logic [31:0] entry[THREADS];
     logic [31:0] spin_at[THREADS];
+    logic [31:0] quiet[THREADS];
     logic [31:0] missing;
     logic [31:0] unseen;
     int requests_c;
@@ -1330,6 +1331,73 @@ module cieza_ifu_tb;
     step(200);
     require(bench.requests_of(LINE_C) == requests_c, "the lock was not written behind spinning threads");
     require(bench.requests_of(LINE_B) > 1, "the lines of the locked set did not compete");
+
+    // restarts beside a held offer, on code that was run through once
+    cycle_limit = bench.cycle + 2000;
+    stop_all();
+    for (int t = 0; t < THREADS; t++)
+      quiet[t] = straight(bench.image, 32'h1_1000 + 32'h100 * t, 16);
+    bench.resteer(1, quiet[1]);
+    bench.resteer(2, quiet[2]);
+    bench.resteer(4, quiet[4]);
+    step(1000);
+    held_restarts(quiet);
+  endtask
+
+  function automatic void stop_all();
+    for (int t = 0; t < THREADS; t++)
+      bench.configure(t, OP_STOP);
+  endfunction
+
+  task automatic expect_latency(int thread, int cycles, string what);
+    require(bench.last_latency[thread] == cycles,
+            $sformatf("%s: thread %0d offered %0d cycles after its resteer, expected %0d", what, thread,
+                      bench.last_latency[thread], cycles));
+  endtask
+
+  // Resteers of threads 1 and 4 in consecutive cycles while decode holds
+  // thread 2's offer in the fifth cycle after the first. The restarting
+  // threads must be offered in the order of their resteers, each one cycle
+  // late. Decode's last choice is thread 2, so a round-robin among the
+  // restarting threads would take thread 4 first. Decode also holds the
+  // three cycles before the first resteer, which do not count, so that
+  // thread 2's queue is full and it has an offer in the fifth cycle. That is
+  // the cycle in which thread 1's first group would load the output register.
+  task automatic held_restarts(logic [31:0] quiet[THREADS]);
+    longint held;
+    cycle_limit = bench.cycle + 2000;
+    stop_all();
+    step(40);
+    bench.resteer(1, quiet[1]);
+    bench.resteer(2, quiet[2]);
+    bench.resteer(4, quiet[4]);
+    step(400);
+    for (int i = 0; i < 4; i++) begin
+      bench.configure(1, OP_STOP);
+      bench.configure(4, OP_STOP);
+      step(20);
+      bench.last_latency[1] = -1;
+      bench.last_latency[4] = -1;
+      bench.ready_percent = 0;
+      step(3);
+      bench.resteer(1, quiet[1] + 32'h40 * i);
+      bench.resteer(4, quiet[4] + 32'h40 * i);
+      bench.ready_percent = 100;
+      step(5);
+      bench.ready_percent = 0;
+      step(1);
+      bench.ready_percent = 100;
+      held = bench.held_count;
+      step(1);
+      require(bench.held_count == held + 1, "decode held no offer in the fifth cycle after the first resteer");
+      step(14);
+      require(bench.restart_at[1] + bench.last_latency[1] < bench.restart_at[4] + bench.last_latency[4],
+              "thread 4 was offered ahead of thread 1, whose resteer came first");
+      expect_latency(1, 7, "first of two resteers beside a held offer");
+      expect_latency(4, 7, "second of two resteers beside a held offer");
+    end
+    stop_all();
+    step(20);
   endtask
 
   task automatic spin_rates();

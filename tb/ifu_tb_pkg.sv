@@ -125,6 +125,7 @@ package ifu_tb_pkg;
     int restart_requests[THREAD_SLOTS];
     int restart_limit[THREAD_SLOTS];
     int worst_latency;
+    int last_latency[THREAD_SLOTS];
     int qualified_resteers;
     int latency_bound;
 
@@ -235,6 +236,7 @@ package ifu_tb_pkg;
         restart_ready[i] = 0;
         restart_requests[i] = 0;
         restart_limit[i] = 0;
+        last_latency[i] = -1;
       end
       worst_latency = -1;
       qualified_resteers = 0;
@@ -775,6 +777,7 @@ package ifu_tb_pkg;
         return;
       restart_open[t] = 0;
       latency = int'(cycle - restart_at[t]);
+      last_latency[t] = latency;
       qualified = restart_ready[t] && ar_requests == restart_requests[t] && bursts_outstanding == 0 &&
                   last_ar_cycle < restart_at[t] - 8 && last_beat_cycle < restart_at[t] - 16 &&
                   cycle - model.last_invalidate > 700 && restart_at[t] - reset_release > 600 &&

@@ -27,7 +27,15 @@
                            name, SLOT_OFFSETS[i],
                            bench.offered_at.exists(first) ? bench.offered_at[first] - restart : -1,
                            bench.offered_at.exists(second) ? bench.offered_at[second] - restart : -1));
-@@ -1264,10 +1264,10 @@
+@@ -1239,7 +1239,6 @@
+   task automatic test_review_fetch();
+     logic [31:0] entry[THREADS];
+     logic [31:0] spin_at[THREADS];
+-    logic [31:0] quiet[THREADS];
+     logic [31:0] missing;
+     logic [31:0] unseen;
+     int requests_c;
+@@ -1265,10 +1264,10 @@
      for (int i = 0; i < 4; i++) begin
        bench.ready_percent = 0;
        step(1 + i);
@@ -40,7 +48,7 @@
        bench.ready_percent = 100;
        step(20);
      end
-@@ -1281,7 +1281,7 @@
+@@ -1282,7 +1281,7 @@
      step(1200);
      for (int i = 0; i < 6; i++) begin
        wait_beat(400);
@@ -49,14 +57,23 @@
        bench.resteer(0, entry[0]);
        step(30 + 7 * i);
      end
-@@ -1330,6 +1330,296 @@
-     step(200);
+@@ -1332,18 +1331,19 @@
      require(bench.requests_of(LINE_C) == requests_c, "the lock was not written behind spinning threads");
      require(bench.requests_of(LINE_B) > 1, "the lines of the locked set did not compete");
-+
+ 
+-    // restarts beside a held offer, on code that was run through once
+-    cycle_limit = bench.cycle + 2000;
+-    stop_all();
+-    for (int t = 0; t < THREADS; t++)
+-      quiet[t] = straight(bench.image, 32'h1_1000 + 32'h100 * t, 16);
+-    bench.resteer(1, quiet[1]);
+-    bench.resteer(2, quiet[2]);
+-    bench.resteer(4, quiet[4]);
+-    step(1000);
+-    held_restarts(quiet);
 +    restart_cases();
-+  endtask
-+
+   endtask
+ 
 +  function automatic void pushing_resteer(int thread, logic [31:0] call, logic [31:0] target);
 +    ex_packet_t packet;
 +    packet = bench.blank(thread);
@@ -67,17 +84,13 @@
 +    bench.send(packet);
 +  endfunction
 +
-+  function automatic void stop_all();
-+    for (int t = 0; t < THREADS; t++)
-+      bench.configure(t, OP_STOP);
-+  endfunction
-+
-+  task automatic expect_latency(int thread, int cycles, string what);
-+    require(bench.last_latency[thread] == cycles,
-+            $sformatf("%s: thread %0d offered %0d cycles after its resteer, expected %0d", what, thread,
-+                      bench.last_latency[thread], cycles));
-+  endtask
-+
+   function automatic void stop_all();
+     for (int t = 0; t < THREADS; t++)
+       bench.configure(t, OP_STOP);
+@@ -1355,14 +1355,236 @@
+                       bench.last_latency[thread], cycles));
+   endtask
+ 
 +  // Restart in the resteer's own cycle: waits, writes, displaced groups and resets
 +  task automatic restart_cases();
 +    logic [31:0] quiet[THREADS];
@@ -301,52 +314,43 @@
 +    held_restarts(quiet);
 +  endtask
 +
-+  // Resteers of threads 1 and 4 in consecutive cycles while decode holds
+   // Resteers of threads 1 and 4 in consecutive cycles while decode holds
+-  // thread 2's offer in the fifth cycle after the first. The restarting
 +  // thread 2's offer in the fourth cycle after the first. The restarting
-+  // threads must be offered in the order of their resteers, each one cycle
-+  // late. Decode's last choice is thread 2, so a round-robin among the
-+  // restarting threads would take thread 4 first. Decode also holds the
-+  // three cycles before the first resteer, which do not count, so that
+   // threads must be offered in the order of their resteers, each one cycle
+   // late. Decode's last choice is thread 2, so a round-robin among the
+   // restarting threads would take thread 4 first. Decode also holds the
+   // three cycles before the first resteer, which do not count, so that
+-  // thread 2's queue is full and it has an offer in the fifth cycle. That is
+-  // the cycle in which thread 1's first group would load the output register.
 +  // thread 2's queue is full and it has an offer in the fourth cycle.
-+  task automatic held_restarts(logic [31:0] quiet[THREADS]);
-+    longint held;
-+    cycle_limit = bench.cycle + 2000;
-+    stop_all();
-+    step(40);
-+    bench.resteer(1, quiet[1]);
-+    bench.resteer(2, quiet[2]);
-+    bench.resteer(4, quiet[4]);
-+    step(400);
-+    for (int i = 0; i < 4; i++) begin
-+      bench.configure(1, OP_STOP);
-+      bench.configure(4, OP_STOP);
-+      step(20);
-+      bench.last_latency[1] = -1;
-+      bench.last_latency[4] = -1;
-+      bench.ready_percent = 0;
-+      step(3);
-+      bench.resteer(1, quiet[1] + 32'h40 * i);
-+      bench.resteer(4, quiet[4] + 32'h40 * i);
-+      bench.ready_percent = 100;
+   task automatic held_restarts(logic [31:0] quiet[THREADS]);
+     longint held;
+     cycle_limit = bench.cycle + 2000;
+@@ -1383,18 +1605,18 @@
+       bench.resteer(1, quiet[1] + 32'h40 * i);
+       bench.resteer(4, quiet[4] + 32'h40 * i);
+       bench.ready_percent = 100;
+-      step(5);
 +      step(4);
-+      bench.ready_percent = 0;
-+      step(1);
-+      bench.ready_percent = 100;
-+      held = bench.held_count;
-+      step(1);
+       bench.ready_percent = 0;
+       step(1);
+       bench.ready_percent = 100;
+       held = bench.held_count;
+       step(1);
+-      require(bench.held_count == held + 1, "decode held no offer in the fifth cycle after the first resteer");
 +      require(bench.held_count == held + 1, "decode held no offer in the fourth cycle after the first resteer");
-+      step(14);
-+      require(bench.restart_at[1] + bench.last_latency[1] < bench.restart_at[4] + bench.last_latency[4],
-+              "thread 4 was offered ahead of thread 1, whose resteer came first");
+       step(14);
+       require(bench.restart_at[1] + bench.last_latency[1] < bench.restart_at[4] + bench.last_latency[4],
+               "thread 4 was offered ahead of thread 1, whose resteer came first");
+-      expect_latency(1, 7, "first of two resteers beside a held offer");
+-      expect_latency(4, 7, "second of two resteers beside a held offer");
 +      expect_latency(1, 6, "first of two resteers beside a held offer");
 +      expect_latency(4, 6, "second of two resteers beside a held offer");
-+    end
-+    stop_all();
-+    step(20);
-   endtask
- 
-   task automatic spin_rates();
-@@ -1398,7 +1688,7 @@
+     end
+     stop_all();
+     step(20);
+@@ -1466,7 +1688,7 @@
      bench.ready_percent = 100;
      step(20);
      for (int i = 0; i < 4; i++) begin
@@ -355,7 +359,7 @@
        bench.resteer(1, chain + 32'h40);
        step(40 + 3 * i);
      end
-@@ -1551,7 +1841,7 @@
+@@ -1619,7 +1841,7 @@
      int missed[THREADS];
      int homes[THREADS];
      ex_packet_t packet;
@@ -366,19 +370,7 @@
      step(20);
 --- a/tb/ifu_tb_pkg.sv
 +++ b/tb/ifu_tb_pkg.sv
-@@ -125,6 +125,7 @@
-     int restart_requests[THREAD_SLOTS];
-     int restart_limit[THREAD_SLOTS];
-     int worst_latency;
-+    int last_latency[THREAD_SLOTS];
-     int qualified_resteers;
-     int latency_bound;
- 
-@@ -235,10 +236,11 @@
-         restart_ready[i] = 0;
-         restart_requests[i] = 0;
-         restart_limit[i] = 0;
-+        last_latency[i] = -1;
+@@ -240,7 +240,7 @@
        end
        worst_latency = -1;
        qualified_resteers = 0;
@@ -387,11 +379,3 @@
        window_open = 0;
        window_first = 0;
        window_cycles = 0;
-@@ -775,6 +777,7 @@
-         return;
-       restart_open[t] = 0;
-       latency = int'(cycle - restart_at[t]);
-+      last_latency[t] = latency;
-       qualified = restart_ready[t] && ar_requests == restart_requests[t] && bursts_outstanding == 0 &&
-                   last_ar_cycle < restart_at[t] - 8 && last_beat_cycle < restart_at[t] - 16 &&
-                   cycle - model.last_invalidate > 700 && restart_at[t] - reset_release > 600 &&
