@@ -576,13 +576,16 @@ eco1-bench``, ``make eco2-bench``).
      - moderate
      - The ECO 2 section states the premise (no offer held in cycle 4) and
        one more cycle per held cycle, and requires class 1 in resteer order.
-       The base RTL serves class 1 round-robin among restarting threads,
-       so it misses this rule in the base revision and both revisions. The
-       base RTL is not changed by this review.
-     - base miss, open. ``+test=review_fetch`` on ECO 2 resteers threads 1
-       and 4 in consecutive cycles beside a held offer of thread 2, and
-       fails on the frozen RTL: thread 4 goes first and thread 1 comes 7
-       cycles after its resteer (run record *Bench quality*)
+       The base RTL served class 1 round-robin among restarting threads,
+       so it missed this rule in the base revision and both revisions.
+       After the freeze, on this row, ``ifu_decode_out`` serves class 1 in
+       resteer order from one flop for each pair of threads, and the base
+       interface states the order.
+     - fixed in the base. ``+test=review_fetch`` resteers threads 1 and 4
+       in consecutive cycles beside a held offer of thread 2, in the base
+       bench (each 7 cycles) and in the ECO 2 bench (each 6 cycles). Both
+       failed on the round-robin RTL, with thread 4 first, and pass on the
+       fixed RTL (run record *Bench quality*)
    * - E5
      - A lock or unlock tag write shares a beat write's slot, so one slot
        can write two sets, while the wait rule compared one set with
@@ -706,8 +709,9 @@ fix is a change of the documents, because the RTL of the release is frozen.
        resteers in cycles 0 to 4 and one held cycle, thread 1 came in cycle
        10. The base behaves the same, one cycle later.
      - moderate
-     - none in the release; the miss stays as E4 states it
-     - reviewer's scratch test only; see E4
+     - the base fix of E4
+     - ``+test=review_fetch`` for the two-thread example, as for E4; the
+       case of five resteers is not in the bench
    * - E11
      - The latency bound left out restarts that already wait when the
        resteer arrives, and loads withdrawn by another thread's resteer. In

@@ -304,8 +304,8 @@ withdraws it at once. Decode may hold ``dec_ready`` low for any time.
 
 The unit chooses the thread of each transfer in this order:
 
-1. a thread restarting after a resteer whose first instructions have not yet
-   been offered;
+1. threads restarting after a resteer whose first instructions have not yet
+   been offered, in the order of their resteers;
 2. round-robin among threads with two or more instructions queued, threads
    whose record queue is full and threads whose fault is set (see Fetch
    errors), whatever they have queued;
@@ -380,9 +380,10 @@ Resteer (kind 0 or 2)
    fault is cleared (see Fetch errors) and the thread is running. A stopped
    thread starts this way. On a line that hits,
    the first instruction at ``ex_target`` is offered on ``dec_`` in cycle 6
-   when decode is ready, and never later than cycle 7; this bound holds for
-   every hit, including one whose first instruction is a folded branch, whose
-   record is then offered alone.
+   when decode is ready, and never later than cycle 7 under the premises of
+   the latency bound in the ECO 2 section, whose rules hold here one cycle
+   later. This bound holds for every hit, including one whose first
+   instruction is a folded branch, whose record is then offered alone.
 
 Branch update (kind 1 or 2)
    Trains the predictor with the outcome of one branch: the counter at

@@ -5,8 +5,9 @@
 // empty. Entries leave their queue when they are loaded. A thread whose
 // queues are empty loads straight from F4, so a restarting thread reaches
 // decode one cycle after its first group is written. A thread restarting
-// after a resteer is served first, then threads with two instructions, then
-// threads with anything at all, each class round-robin. A thread with a
+// after a resteer is served first, in the order of the resteers, then threads
+// with two instructions, then threads with anything at all, each of these two
+// classes round-robin. A thread with a
 // fetch fault ranks in the second class with whatever it has left, and once
 // its queues are empty it offers one fault group, whose slot 0 holds the
 // failed address and the thread's return-stack pointer. The choice for the
@@ -75,6 +76,9 @@ module ifu_decode_out
   logic [THREADS-1:0]      take_record;
   logic [THREADS-1:0][1:0] position;
   logic [THREADS-1:0]      restarting;
+  // resteer order: bit [i][j], for i below j, is set when thread i's last
+  // resteer came before thread j's
+  logic [THREADS-1:0][THREADS-1:0] resteered_before;
   logic [THREADS-1:0]      fault_pending;
   logic [THREADS-1:0]      fault_ready;
   logic [THREADS-1:0]      fault_taken;
@@ -127,21 +131,42 @@ module ifu_decode_out
     end
   endfunction
 
+  // Restart requests of the thread whose resteer came first among them. One
+  // packet arrives per cycle, so the order is strict.
+  function automatic logic [THREADS-1:0] first_resteered(input logic [THREADS-1:0] requests,
+                                                         input logic [THREADS-1:0][THREADS-1:0] order);
+    logic earlier;
+    for (int t = 0; t < THREADS; t++) begin
+      first_resteered[t] = requests[t];
+      for (int j = 0; j < THREADS; j++) begin
+        if (j < t) begin
+          earlier = !order[j][t];
+        end else begin
+          earlier = order[t][j];
+        end
+        if (j != t && requests[j] && !earlier) begin
+          first_resteered[t] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // A restart request goes by resteer order, which picks exactly one thread
+  // and needs no round-robin behind it.
   function automatic logic [THREADS-1:0] arbitrate(input logic [THREADS-1:0] restart_request,
                                                    input logic [THREADS-1:0] plenty_request,
                                                    input logic [THREADS-1:0] any_request,
-                                                   input logic [THREADS-1:0] mask);
+                                                   input logic [THREADS-1:0] mask,
+                                                   input logic [THREADS-1:0][THREADS-1:0] order);
     logic [THREADS-1:0] request;
     logic [THREADS-1:0] masked;
-    if (|restart_request) begin
-      request = restart_request;
-    end else if (|plenty_request) begin
-      request = plenty_request;
-    end else begin
-      request = any_request;
-    end
+    request = (|plenty_request) ? plenty_request : any_request;
     masked = request & mask;
-    arbitrate = (|masked) ? lowest_one(masked) : lowest_one(request);
+    if (|restart_request) begin
+      arbitrate = first_resteered(restart_request, order);
+    end else begin
+      arbitrate = (|masked) ? lowest_one(masked) : lowest_one(request);
+    end
   endfunction
 
   // transfer that each thread would make: at most two instructions and one
@@ -246,10 +271,12 @@ module ifu_decode_out
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       for (int f = 0; f < 2; f++) begin
-        first_choice[l][f] = arbitrate(next_restart[l], next_plenty[l][f], next_any[l], next_mask[l]);
+        first_choice[l][f] = arbitrate(next_restart[l], next_plenty[l][f], next_any[l], next_mask[l],
+                                       resteered_before);
         second_choice[l][f] = arbitrate(next_restart[l] & ~first_choice[l][f],
                                         next_plenty[l][f] & ~first_choice[l][f],
-                                        next_any[l] & ~first_choice[l][f], next_mask[l]);
+                                        next_any[l] & ~first_choice[l][f], next_mask[l],
+                                        resteered_before);
       end
     end
   end
@@ -378,10 +405,21 @@ module ifu_decode_out
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restarting <= '0;
+      resteered_before <= '0;
       fault_pending <= '0;
       rr_mask <= '0;
     end else begin
       restarting <= resteer | (restarting & ~stop & ~(pick & {THREADS{load}}));
+      for (int i = 0; i < THREADS; i++) begin
+        for (int j = i + 1; j < THREADS; j++) begin
+          if (resteer[j]) begin
+            resteered_before[i][j] <= 1'b1;
+          end
+          if (resteer[i]) begin
+            resteered_before[i][j] <= 1'b0;
+          end
+        end
+      end
       fault_pending <= ~flush & ~fault_taken & (fault_pending | fault_set);
       if (load) begin
         rr_mask <= pick_above;
