@@ -157,6 +157,94 @@ if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/${sta
   source $::env(LAYOUT_HOOKS)/${stage}_end.tcl
 }
 
+# Buffers in a row on late reset paths
+# Slew repair at each stage can put its buffer next to one that an earlier
+# stage placed. On layout L27 the clear of the beat FIFO's read side ran
+# through ten buffers over 700 um, four of them within 10 um of each other,
+# and missed recovery by 0.26 ns, which the setup rounds do not repair. A
+# buffer on such a path that drives only another buffer within 20 um is
+# removed, and slew repair buffers the net again.
+proc stacked_reset_buffers {block reach} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max 0] {
+    set pins [[$path_end path] pins]
+    set end [get_property [lindex $pins 0] full_name]
+    if {![string match */RESET_B $end] && ![string match */SET_B $end]} {
+      continue
+    }
+    foreach pin $pins {
+      set name [get_property $pin full_name]
+      if {[string match */CLK $name]} {
+        break
+      }
+      set slash [string last / $name]
+      if {$slash < 0} {
+        continue
+      }
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || ![string match *__*buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [string range $name [expr {$slash + 1}] end] ne "X"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {$iterm ne $output} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || [[$output getNet] getBTerms] ne ""} {
+        continue
+      }
+      set next [lindex $loads 0]
+      if {![string match *__*buf_* [[$next getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x1 y1
+      lassign [$next getLocation] x2 y2
+      if {abs($x1 - $x2) + abs($y1 - $y2) < $reach} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+timed_extraction $rcx_file $report_dir/${stage}_stacked.spef
+set stacked [stacked_reset_buffers $block [expr {20 * $dbu}]]
+puts "[llength $stacked] stacked buffers on paths that miss recovery"
+if {[llength $stacked] > 0} {
+  set before [net_pins $block]
+  global_route -start_incremental
+  remove_buffers {*}$stacked
+  repair_design
+  detailed_placement
+  check_placement -verbose
+  set after [net_pins $block]
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $report_dir/route_repair_drc.rpt -verbose 1 -droute_end_iter $route_passes
+  if {[check_antennas -report_file $report_dir/antennas.rpt] > 0} {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $report_dir/route_repair_drc.rpt -verbose 1 -droute_end_iter $route_passes
+    check_antennas -report_file $report_dir/antennas.rpt
+  }
+  timed_extraction $rcx_file $report_dir/${stage}_stacked.spef
+  puts "after the new routes: [llength [stacked_reset_buffers $block [expr {20 * $dbu}]]] such buffers"
+  report_worst_slack -max -digits 3
+}
+
 # A route of the rounds above can send a net far round. On layout L25 the
 # last one left load_slew53228/A at 2.10 ns of slew behind 2,699 um of wire,
 # for pins 200 um apart; routed again on its own it took 273 um and met its
