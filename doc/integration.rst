@@ -219,7 +219,9 @@ external delay of every input and output is 0 ns, every input is driven by a
 The last column is the functional period less the external delay and the
 setup uncertainty (0.289 ns on ``clk``, 0.385 ns on ``axi_clk``). Each reset
 also reaches the other domain's reset bridge, and that path is bounded at
-one ``clk`` period from the pin. ``scan_en`` and ``test_mode`` are constants
+one ``clk`` period from the pin: 9.615 ns in ``func`` and 40 ns in
+``shift``, where both clocks run at 40 ns and both resets are held
+inactive. ``scan_en`` and ``test_mode`` are constants
 in each mode and have no budget at sign-off. The layout's own constraints
 give them 2.0 ns and bound every path from them at 38.8 ns, the shift period
 less its uncertainty.
