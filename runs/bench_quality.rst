@@ -232,6 +232,42 @@ thread fetches in the resteer's own cycle and again from cycle 2, and the
 patch changes those two figures. ``make eco1-bench`` passes 12 of 12 runs
 with the ECO 1 patch unchanged.
 
+Resteer order at decode in the base
+-----------------------------------
+
+Row E4 holds for the base revision too, one cycle later, and the base RTL
+missed it in the same way. The base's ``ifu_decode_out`` now serves class 1
+in resteer order. One flop for each pair of threads records whose resteer
+came first (15 in all), set and cleared by the one-hot ``resteer``, and a
+restart request picks the earliest resteered thread among the requests in
+place of the round-robin. The order picks exactly one thread, so the
+round-robin of classes 2 and 3 no longer sits behind class 1. Synthesis
+gives 42,322 cells and 15,461 registers against 42,373 and 15,446 before,
+with its estimate of the miss at 1.21 ns against 1.19 ns.
+
+The base bench's ``+test=review_fetch`` now ends with the same example as
+the ECO 2 bench at the base's timing. Threads 1, 2 and 4 first run once
+through straight code so that their resteers hit, then threads 1 and 4 are
+resteered in consecutive cycles while decode holds thread 2's offer in the
+fifth cycle after the first resteer, in which thread 1's first group would
+load the output register. Both threads must come 7 cycles after their
+resteers, thread 1 first. On the round-robin RTL the run fails::
+
+   cycle 15369 ERROR: thread 4 was offered ahead of thread 1, whose resteer came first
+   cycle 15369 ERROR: first of two resteers beside a held offer: thread 1 offered 8 cycles after its resteer, expected 7
+   cycle 15369 ERROR: second of two resteers beside a held offer: thread 4 offered 6 cycles after its resteer, expected 7
+
+On the fixed RTL the base bench passes all 12 runs (``workload``:
+``resteer_cycles`` 6, ``decode_ipc`` 2.000; ``single`` 1.992), ``make
+eco2-bench`` passes 12 of 12 with ECO 2's E4 test (``resteer_cycles`` 5,
+``decode_ipc`` 2.000), and ``make eco1-bench`` passes 12 of 12 (1.985 with
+a no-fold bit set), all in the two-state simulator. The ECO 2 bench patch
+was regenerated against the new base testbench, and the tree it builds is
+the same file for file as before. The test checks that an offer was held
+in the fifth cycle, not whose it was, though only thread 2 has one then,
+and the general latency check leaves these resteers out because decode was
+not ready. The four-state simulator was not run on the change.
+
 Two findings on the RTL
 -----------------------
 

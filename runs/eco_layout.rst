@@ -418,6 +418,11 @@ instances where the release's revision already takes 228. The E4 test stays
 a listed miss of ECO 2, and the base's round-robin stays as row E4 states
 it.
 
+The order has since gone into the base revision on row E4, where no
+instance limit applies (run record *Bench quality*, Resteer order at decode
+in the base). The ECO 2 patch of the RTL is unchanged and takes none of it,
+and its E4 test passes on the new base.
+
 Revisions on layout L21
 -----------------------
 
