@@ -315,3 +315,173 @@ read.
 Not checked: sign-off on the first three trials, and whether the
 best-wire delays that the report assumes can be reached through the spine's
 congestion.
+
+The shift mode's reset bound corrected (layout L26)
+---------------------------------------------------
+
+The fourth trial's recovery miss in ``shift`` came from the constraints,
+not the layout: the interface gives each reset port one core period to the
+other domain's bridge, and the shared port constraints wrote that period as
+the functional 9.615 ns in both modes. In ``shift`` both clocks run at
+40 ns and both resets are held inactive, so the same rule gives 40 ns there.
+The shift mode's constraints now bound the two paths at 40 ns (commit
+``842c57a``, *Cieza-IFU integration notes*, Port budgets), and the layout,
+which is timed in the functional mode, is unchanged by it. The higher repair
+effort at the global route and in the routed repair rounds comes back with
+it (commit ``6b1244e``).
+
+Layout L26 is the flow's build of commit ``d0e624e`` from a clean build
+folder. Its synthesized netlist, placement and figures at every stage equal
+the fourth trial's: the same netlist (SHA-256 ``14ff2b23...``), setup
+-0.929 ns after the clock tree, -1.547 ns (-355.9 ns in all) after the
+global route with 12,160 tracks of overflow after its first routes, and
+-1.032 ns (-347.0 ns in all, hold +0.124 ns) in the flow's final report. The
+whole flow took 27 minutes at 8 threads. Detailed routing left 23 violations
+on 36 nets after its 11 rounds; the route repair stage routed those nets
+again and left none, and the final antenna check found none. Sign-off's
+slack, electrical and clock checks on its final DEF (``--only``, run
+``q1``):
+
+.. list-table:: Layout L26 against L25, sign-off at ss
+   :header-rows: 1
+
+   * - Item
+     - L25 (release)
+     - L26
+   * - setup, ``func``
+     - -1.1447 ns, 609 endpoints, -289.6 ns
+     - -1.05 ns, 605 endpoints, -280.7 ns (``dec_ready`` to
+       ``u_decode_out.source_record[1]``)
+   * - recovery, ``shift``
+     - met
+     - met
+   * - electrical
+     - pass
+     - pass (19 of 19)
+
+The flow's own worst path on L26 is the layout-only bound of the ECO 2 room
+(``u_fetch.restart[1]`` to ``u_data_w1_s3.u_macro/addr1[3]``, -1.032 ns),
+which sign-off does not time. Its congestion reports sum 16,365 tracks over
+after the global route's repair and 22,706 after the routed repair's
+incremental routes (13,820 and 15,078 on L25); detailed routing still ends
+clean.
+
+Where L26's late paths start
+----------------------------
+
+Analysis scripts outside the project read L26's final database with its
+extraction and the flow's constraints, where the timer read -1.032 ns on
+589 endpoints. Leaving out the 118 memory address and select pins of the
+ECO 2 room's layout-only bound, the worst path of each of the other 471
+endpoints starts at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Endpoints
+   * - ``ex_thread``
+     - 172
+   * - ``ex_kind``
+     - 73
+   * - ``u_counter`` read data
+     - 62
+   * - ``dec_ready``
+     - 45
+   * - queue head index registers
+     - 32
+   * - ``ex_op``
+     - 32
+   * - other queue, return-stack, fold and lookup registers, tag and TAC
+       reads, ``ex_ras``
+     - 55
+
+Two thirds start at the execute and decode ports. The worst
+``ex_thread[0]`` path to ``u_fetch.fetch_pc[57]`` (-0.976 ns) runs 1,402 um
+along its pins and takes eight cells after the port's input buffer (0.45 ns
+itself), six of them logic at 0.33 to 0.55 ns each at ss and two repair
+inverters, so its depth from the thread number to the fetch address mux
+sets the miss there, more than its wire.
+
+The same scripts took the 2,274 nets on those paths and compared each
+routed length with the half perimeter of its pins: 25 are longer than 1.5
+times it plus 50 um, 6 longer than twice it plus 100 um, and one longer
+than three times it plus 100 um. A route of their own, as the routed
+repair stage gives nets past a slew or load limit, would therefore gain
+little, and it was not tried.
+
+Resteer order and a cleaner route (layout L27)
+----------------------------------------------
+
+Layout L27 is the flow's build of the resteer-order change of the decode
+arbiter (design review E4, run record *Bench quality*) on L26's flow. The
+new netlist moved the placement, and this placement routes far more easily.
+The higher-effort repair and the corrected shift bound stay.
+
+.. list-table:: L26 against L27, flow figures at ss
+   :header-rows: 1
+
+   * - Figure
+     - L26
+     - L27
+   * - setup after the clock tree
+     - -0.929 ns, -132.2 ns in all
+     - -0.904 ns, -161.2 ns
+   * - setup after the global route's repair
+     - -1.547 ns, -355.9 ns
+     - -1.634 ns, -288.5 ns
+   * - overflow after the first global routes
+     - 12,160 tracks
+     - 7,947 tracks
+   * - congestion reports, after the global route and after the routed repair
+     - 16,365 and 22,706 tracks
+     - 7,474 and 8,244 tracks
+   * - detailed route, violations after the first pass and at its end
+     - 124,526, then 23 after 11 rounds
+     - 27,100, then 0 after 5 rounds
+   * - flow's final report (with the ECO 2 room's layout-only bound)
+     - -1.032 ns, -347.0 ns, hold +0.124 ns
+     - -1.260 ns, -255.2 ns, hold +0.136 ns
+
+The first build of L27 missed recovery in ``func``, which the flow times but
+its setup rounds do not repair. Sign-off's quick run (``q1``) read::
+
+   fail recovery/func/ss_100C_1v60: -0.2596 ns (at least 0), rst_n to u_memory.u_beat_fifo.read_gray[1]$_DFFE_PP0P_/RESET_B; 12 of 1145 endpoints miss, by 3.026 ns in all
+
+The path leaves the reset tree at x 1,508 um for the gate that joins the
+two resets of the FIFO's read side at x 1,620 um, whose twelve flops stand
+at x 2,315 um. Between them were ten buffers from slew repair, in pairs and
+a group of four within 10 um of each other, each adding about 0.2 ns. The
+route repair stage now takes off a buffer that drives only another buffer
+within 20 um on a path that misses recovery, and slew repair then buffers
+the net again (commit ``879d4d5``). On L27 it removed four, and the flow's
+report went from -0.203 to +0.536 ns of recovery. Sign-off's quick run on
+the rebuilt layout (``q2``):
+
+.. list-table:: Layout L27, sign-off's slack, electrical and clock checks
+   :header-rows: 1
+
+   * - Item
+     - L26 (``q1``)
+     - L27 (``q2``)
+   * - setup, ``func``
+     - -1.05 ns, 605 endpoints, -280.7 ns
+     - -1.1573 ns, 469 endpoints, -131.4 ns (``u_fold.f4_record_valid``
+       to ``u_decode_out.source1[3]``)
+   * - recovery, both modes
+     - met
+     - met (+0.472 ns at the FIFO flops)
+   * - electrical
+     - pass
+     - pass
+
+The same analysis scripts as for L26, on the flow's extraction, sorted the
+worst path of each failing endpoint by its register. Leaving out the ECO 2
+room's bound, 446 endpoints miss by 128.0 ns in all on L27, against 471 by
+256.1 ns on L26. The fetch addresses went from -0.976 to -0.550 ns and the
+return-stack pointers from -0.942 to -0.286 ns, while the decode output's
+source selects went from -1.013 to -1.180 ns. Those run through the
+decode choice's 40 levels of logic from the F4 group's counts, where the
+restart class now goes by resteer order, and they set the worst slack. The
+reason for the 0.17 ns there, the order logic or the placement, was not
+separated.

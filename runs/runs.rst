@@ -429,3 +429,23 @@ stand beside this table.
      - not run
      - n/a
      - *ECO layout*
+   * - L26: higher repair effort at the global route and routed repair, with the shift mode's reset bound corrected
+     - ``d0e624e``
+     - GDS (flow), sign-off slack, electrical and clocks
+     - -1.032 (flow); sign-off -1.05
+     - -347.0 (flow); -280.7 (sign-off)
+     - +0.124 (flow)
+     - 12,160 tracks
+     - 0 (router)
+     - n/a
+     - *Route closure*
+   * - L27: L26 with the decode port's class 1 in resteer order, and stacked buffers taken off paths that miss recovery
+     - ``f4b0118``
+     - GDS (flow), sign-off slack, electrical and clocks
+     - -1.260 (flow, with the ECO 2 room's bound); sign-off -1.1573
+     - -255.2 (flow); -131.4 (sign-off)
+     - +0.136 (flow)
+     - 7,947 tracks
+     - 0 (router)
+     - n/a
+     - *Route closure*, *Bench quality*
