@@ -111,11 +111,52 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   set locked [lock_base_cells $base_cells]
   set_max_transition 1.35 [current_design]
   repair_design
+  set before_setup [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_setup [$inst getName] 1
+  }
   if {$setup_slack < 0} {
     repair_timing -setup
   }
+  set setup_buffers {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_setup [$inst getName]]
+        && [string match *__buf_* [[$inst getMaster] getName]]} {
+      lappend setup_buffers [$inst getName]
+    }
+  }
   repair_timing -hold -hold_margin $hold_margin
   keep_base $before 0
+
+  # Setup repair buffers every failing path of the change, and on layout L27
+  # it took the ECO 2 revision to 410 instances, before the 15 diodes of
+  # antenna repair. Its buffers on the paths with the most slack leave until
+  # the count leaves room for the diodes, so that the worst paths keep
+  # theirs.
+  set diode_room 20
+  set counted [count_changes $base_cells $report_dir/eco_instances.rpt]
+  while {$counted > $eco_limit - $diode_room} {
+    set ranked {}
+    foreach name $setup_buffers {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+        lappend ranked [list [get_property [get_pins $name/X] slack_max] $name]
+      }
+    }
+    set surplus [lrange [lsort -real -decreasing -index 0 $ranked] 0 \
+                   [expr {$counted - $eco_limit + $diode_room - 1}]]
+    if {[llength $surplus] == 0} {
+      break
+    }
+    remove_buffers {*}[lmap entry $surplus {lindex $entry 1}]
+    set previous $counted
+    set counted [count_changes $base_cells $report_dir/eco_instances.rpt]
+    puts "$previous instances after repair: [llength $surplus] of its buffers with\
+      [lindex $surplus end 0] ns of slack or more leave, $counted left"
+    if {$counted >= $previous} {
+      break
+    }
+  }
   detailed_placement
   unlock_cells $locked
   global_connect
