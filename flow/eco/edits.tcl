@@ -581,7 +581,10 @@ proc leaf_bound {net} {
 # clock pins reached 218 ps of slew at tt against 150 ps; with one flop a
 # leaf, the nearest free leaf was still chosen without regard to its load,
 # and 9 clock pins reached 161.57 ps. Where no leaf within 100 um has room,
-# the register takes the leaf with the most room left, and the log says so.
+# the register takes the nearest leaf with room, and the log says so. The
+# leaf with the most room left, at any distance, came 403 um from ECO 1's
+# no_fold[3] on layout L27, and its clock pin reached 158.28 ps at tt. Only
+# where no leaf has room at all does the roomiest one serve.
 proc join_clocks_and_chains {} {
   global block new_registers synchronizer_first_stage eco_pins
   if {[llength $new_registers] == 0} {
@@ -609,6 +612,7 @@ proc join_clocks_and_chains {} {
     set sorted [lsort -integer -index 0 $candidates]
     set room [dict create]
     set fresh {}
+    set nearest {}
     foreach candidate $sorted {
       set net [lindex $candidate 1]
       set name [$net getName]
@@ -620,6 +624,9 @@ proc join_clocks_and_chains {} {
         && [dict get $room $name] >= 0} {
         lappend fresh $candidate
       }
+      if {![dict exists $joined_leaves $name] && [dict get $room $name] >= 0} {
+        lappend nearest $candidate
+      }
     }
     set roomiest {}
     foreach candidate $sorted {
@@ -627,9 +634,9 @@ proc join_clocks_and_chains {} {
     }
     set roomiest [lmap candidate [lsort -real -decreasing -index 0 $roomiest] {lrange $candidate 1 end}]
     if {[llength $fresh] == 0} {
-      puts "no clock leaf within 100 um has room for [$inst getName]; the roomiest is taken"
+      puts "no clock leaf within 100 um has room for [$inst getName]; the nearest with room is taken"
     }
-    foreach candidate [concat $fresh $roomiest] {
+    foreach candidate [concat $fresh $nearest $roomiest] {
       lassign $candidate distance net neighbour
       if {[string match $synchronizer_first_stage [$neighbour getName]]
         || [$neighbour findITerm SCD] == "NULL"} {
