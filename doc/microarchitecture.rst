@@ -183,6 +183,15 @@ cycle in which the thread's own transfer loads, because that load may empty
 its queues, and a pick with nothing queued would load a slot with no
 ``source_fault`` behind it.
 
+Restarting threads are served in the order of their resteers. The arbiter
+keeps one flop for each pair of threads (15 at six threads), set when the
+higher-numbered thread of the pair is resteered and cleared when the lower
+one is, which is exact because ``resteer`` is one-hot. Among the threads
+that request the restart class for the next cycle, the one whose resteer
+came before every other requester's is picked, and no round-robin follows
+it. A restarting thread with nothing to offer yet does not hold back a
+later one, so a miss of the first cannot stall the second.
+
 When the thread's instruction and record queues are empty, the pending
 fault becomes ``fault_ready``, which is a request of its own. It is formed
 from this cycle's empty queues, not from the next counts, which keeps it off

@@ -485,3 +485,11 @@ decode choice's 40 levels of logic from the F4 group's counts, where the
 restart class now goes by resteer order, and they set the worst slack. The
 reason for the 0.17 ns there, the order logic or the placement, was not
 separated.
+
+A trial of the decode choice without count adders was not kept. It compared
+each thread's queued count with the few values that the choice needs in
+place of adding F4's count and subtracting the slots taken, and it passed
+the base bench's 12 runs. Synthesis gave 41,923 cells against 42,322, but
+the layout built from it read -1.958 ns (-385.6 ns in all) in the flow's
+final report, at ``u_decode_out.source1[6]``, against L27's -1.260 ns, and
+-3.536 ns after the global route's repair, so sign-off was not run on it.
