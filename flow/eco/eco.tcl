@@ -132,14 +132,18 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # it took the ECO 2 revision to 410 instances, before the 15 diodes of
   # antenna repair. Its buffers on the paths with the most slack leave until
   # the count leaves room for the diodes, so that the worst paths keep
-  # theirs.
+  # theirs. A buffer that drives more than a few pins stays, because its
+  # driver would then take its whole load: on L27 one such removal left 39
+  # pins past the slew limit at sign-off. Slew repair runs again after.
   set diode_room 20
+  set trimmed 0
   set counted [count_changes $base_cells $report_dir/eco_instances.rpt]
   while {$counted > $eco_limit - $diode_room} {
     set ranked {}
     foreach name $setup_buffers {
       set inst [$block findInst $name]
-      if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+      if {$inst ne "NULL" && ![$inst isDoNotTouch]
+          && [llength [[[$inst findITerm X] getNet] getITerms]] <= 5} {
         lappend ranked [list [get_property [get_pins $name/X] slack_max] $name]
       }
     }
@@ -149,6 +153,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
       break
     }
     remove_buffers {*}[lmap entry $surplus {lindex $entry 1}]
+    set trimmed 1
     set previous $counted
     set counted [count_changes $base_cells $report_dir/eco_instances.rpt]
     puts "$previous instances after repair: [llength $surplus] of its buffers with\
@@ -156,6 +161,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     if {$counted >= $previous} {
       break
     }
+  }
+  if {$trimmed} {
+    keep_base $before 1
+    repair_design
+    keep_base $before 0
   }
   detailed_placement
   unlock_cells $locked
