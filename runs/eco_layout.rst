@@ -660,3 +660,43 @@ the loaded input buffer to ``no_fold[0]``. The best trial for ECO 2 (C) costs
 ECO 1 0.17 ns, so the changes move the two revisions in opposite
 directions, and the release's layout script and RTL patches stand. How far
 two runs of the same script can differ was not measured.
+
+Instance limit on layout L27
+----------------------------
+
+On L27 the ECO 2 layout stopped at 410 instances after repair, before the
+15 diodes of antenna repair. Setup repair had inserted 227 buffers and taken
+out 64 on the revision's paths. The script now removes setup repair's own
+buffers from the paths with the most slack until the count leaves 20
+instances for diodes, keeps any that drives more than four pins, and then
+repairs slew again. The release run of ``c9691fc`` trimmed 30 buffers with
+the first rule alone and passed the limit (395 by the script, 382 by
+sign-off) but missed slew at 39 pins, where a removed buffer had fed a net
+of many pins; the kept-buffer rule and the slew repair (``127d5a2``) gave
+397 instances and a clean electrical check.
+
+.. list-table:: ECO 2 on L27
+   :header-rows: 1
+
+   * - Script
+     - Instances (script)
+     - Setup at sign-off
+     - Electrical
+   * - no trim
+     - 410 after repair, stopped
+     - n/a
+     - n/a
+   * - trim to 380 (release run)
+     - 395
+     - -2.1345 ns, 612 endpoints
+     - 39 slew and 1 load misses
+   * - trim, buffers of many pins kept, slew repaired
+     - 397
+     - -2.1064 ns, 615 endpoints
+     - pass
+
+ECO 1 on L27 first took the clock leaf with the most room at any distance
+for its no-fold flops when none within 100 um had room, and sign-off read
+158.28 ps of clock slew at ``no_fold[3]``. The nearest leaf with room now
+serves (commit ``c9691fc``), and ECO 1's worst clock pin is 127.86 ps.
+

@@ -1,19 +1,117 @@
 Release sign-off
 ================
 
-Layout L25 is the routed base of the current revision (RTL ``d3b79b9``),
-layout L21 the base of the release before it (tag ``v1.1``), and layout L16
-was the base of release 1.0 (tag ``v1.0``). L25's flow differs from L21's in
-the routed stages' timing on their extraction, the clock trunk held where
-the tree stage puts it, and the routed repair's last route of detoured nets
-past a limit (run records *Clock tree* and *Route closure*); its ECO layout
-also re-homes new flops to a clock leaf with room and routes the nets of any
-router violation again (run record *ECO layout*). ``make signoff
+Layout L27 is the routed base of the current revision (commit
+``c9691fc``), layout L25 the base of release 1.2, layout L21 that of release
+1.1 (tag ``v1.1``), and layout L16 was the base of release 1.0 (tag
+``v1.0``). L27 differs from L25 in the decode port's resteer order (design
+review E4), the shift mode's reset bound, the higher repair effort at the
+global route and in the routed repair rounds, and the removal of stacked
+buffers on paths that miss recovery (run records *Bench quality* and
+*Route closure*). Its ECO layout also trims setup repair's buffers to the
+instance limit and joins a new register to the nearest clock leaf with room
+(run record *ECO layout*). ``make signoff
 SIGNOFF_ARGS=--record`` builds a release in a clean clone with an empty
 ``build/``. It synthesizes the base and both revisions, lays out the base to
 GDS and writes its views, runs the project's own checks, lays out ECO 1 and
 ECO 2 on the base's routed database, and runs the sign-off command on each,
 writing ``runs/signoff.csv``.
+
+Layout L27
+----------
+
+The run of commit ``c9691fc`` started at 19:10 on 2026-12-22 in a clean
+clone and ended with the ECO 2 sign-off at 20:47. A CI run of commit
+``7c59cc0`` built the same base (final DEF sha256 ``3ceb804f...``), as did
+the flow's own build of L27.
+
+.. list-table:: Sign-off, release run of ``c9691fc``
+   :header-rows: 1
+
+   * - Figure
+     - Base (L27)
+     - ECO 1
+     - ECO 2
+   * - verdict
+     - OPEN, 29 checks pass
+     - OPEN, 29 checks pass
+     - FAIL, 28 checks pass
+   * - setup at ss, ``func``
+     - -1.1573 ns, 469 of 36,796 endpoints, 131.4 ns in all
+     - -1.1593 ns, 485 of 36,808, 142.3 ns
+     - -2.1345 ns, 612 of 36,818, 293.8 ns
+   * - hold, worst corner
+     - +0.123 ns
+     - +0.123 ns
+     - +0.123 ns
+   * - slew and load misses at ss
+     - 0
+     - 0
+     - 39 slew pins (worst ``eco2_cell_45251/A1`` 1.562 ns against 1.5),
+       1 load pin (``rebuffer65982/Y`` 218.2 fF against 209.7)
+   * - clock pins over 150 ps at tt
+     - 0, worst 127.11 ps
+     - 0, worst 127.86 ps
+     - 0, worst 133.86 ps
+   * - instances changed (sign-off's count)
+     - n/a
+     - 124
+     - 382
+   * - bench, gate-level runs
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+   * - coverage, lines and branches
+     - 100%, 98.84%
+     - 100%, 98.85%
+     - 100%, 98.89%
+   * - mutants, all and control
+     - 30 of 30, 19 of 20 (91 survives)
+     - 30 of 30, 19 of 20 (91 survives)
+     - 30 of 30, 19 of 20 (91 survives)
+   * - IR drop, ``VPWR`` and ``VGND``
+     - 1.32%, 1.27%
+     - 1.33%, 1.28%
+     - 1.32%, 1.28%
+   * - power at tt on the workload
+     - 233.3 mW
+     - 234.5 mW
+     - 234.0 mW
+   * - DRC, LVS, antenna, routing, equivalence
+     - pass
+     - pass
+     - pass
+
+The base's run ends::
+
+   OPEN  slack        47 of 48 items passed, 188 s
+           fail setup/func/ss_100C_1v60: -1.1573 ns (at least 0), u_fold.f4_record_valid$_DFF_P_/Q to u_decode_out.source1[3]$_DFF_PN0_/D; 469 of 36796 endpoints miss, by 131.4 ns in all
+   SIGNOFF OPEN cieza_ifu (not signed off): 29 passed; open: slack; not applicable: frozen, levels, faults, record
+
+The ECO 1 run ends::
+
+   SIGNOFF OPEN cieza_ifu-eco1 (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+
+The ECO 2 run ends::
+
+   FAIL  electrical   15 of 19 items passed, 202 s
+           fail slew/func/ss_100C_1v60: 39 pins over; worst eco2_cell_45251/A1 1.562 ns (at most 1.5), eco2_cell_46650/A2 1.562 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst rebuffer65982/Y 218.2 fF (at most 209.7)
+   SIGNOFF FAIL cieza_ifu-eco2 (not signed off): 28 passed; failed: electrical; open: slack; not applicable: rebuilt, levels, faults, record
+
+With the base's resteer order, ECO 2's bench, gate-level runs, coverage and
+mutants pass for the first time, and its setup went from -2.4389 to
+-2.1345 ns. Its electrical miss is new. The layout script trimmed 30 of
+setup repair's buffers to fit the limit, and at least one of them drove a
+net of many pins whose driver then took the whole load. The script now
+keeps buffers that drive more than four pins and repairs slew once more
+after the trim (commit ``127d5a2``), which came after this run. The ECO 2
+layout built with it on L27 (397 instances by the script's count, 0 router
+violations, 0 antenna nets) passed sign-off's electrical, clocks and frozen
+checks, and its setup read -2.1064 ns on 615 endpoints (``--only
+electrical,slack,clocks,frozen``, run ``e2q``). The other checks were not
+run on that layout. ECO 1's layout took 125 instances by the script's
+count, ECO 2's 395, with 0 router violations and 0 antenna nets each.
 
 Layout L25
 ----------

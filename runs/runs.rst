@@ -449,3 +449,13 @@ stand beside this table.
      - 0 (router)
      - n/a
      - *Route closure*, *Bench quality*
+   * - release: ``make signoff`` in a clean clone on layout L27, base and both revisions
+     - ``c9691fc``
+     - GDS of all three, whole sign-off runs
+     - sign-off -1.1573 (base), -1.1593 (ECO 1), -2.1345 (ECO 2; -2.1064 after ``127d5a2``)
+     - -131.4 (base, sign-off)
+     - +0.123 (sign-off)
+     - 7,947 tracks (base)
+     - 0 (sign-off)
+     - 856,140 (base, sign-off)
+     - *Release sign-off*, *ECO layout*
