@@ -128,11 +128,9 @@ sign-off command's early check on the placed design, its sdc, constrained,
 macros, grid, routing and slack checks on the routed layout, and the
 equivalence check of the routed netlist. A sign-off item, floorplan item or
 clock bound that fails passes CI only if `signoff/pending` lists it. At
-commit `af9691e` it passed all 9 steps in a fresh clone with an empty HOME
-in 13 minutes, and CI of commit `7c59cc0` built the same final DEF as layout
-L27 and the release run (sha256 `3ceb804f...`). Later commits changed only
-the ECO layout script, the ECO rows of `signoff/pending` and documents,
-which CI does not read.
+commit `0a07d11` it passed all 9 steps in a fresh clone with an empty HOME
+in 13 minutes, and the layout that it built has the same final DEF as
+layout L27 and the release run (sha256 `3ceb804f...`).
 
     make signoff
 
