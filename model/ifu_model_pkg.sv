@@ -649,6 +649,9 @@ package ifu_model_pkg;
         all_fold = 1;
         // An entry whose type does not match the opcode in its slot may be
         // reported either way, because it is not this instruction's branch.
+        // A return counts as a hit only while its thread's stack top has been
+        // written since rst_n, which the model knows only for entries pushed
+        // since the thread's last restart, so it may miss otherwise.
         foreach (candidates[i]) begin
           if (ifu_tac_model::entry_matches(candidates[i], item.pc) == item.hit &&
               (!item.hit || candidates[i].hist == item.hist)) begin
@@ -657,7 +660,8 @@ package ifu_model_pkg;
               all_fold = 0;
           end
           if (!item.hit && ifu_tac_model::entry_matches(candidates[i], item.pc) &&
-              !type_matches(candidates[i].kind, item.instr)) begin
+              (!type_matches(candidates[i].kind, item.instr) ||
+               (is_return(item.instr) && !thread_state[t].ras_known[item.ras]))) begin
             found = 1;
             all_fold = 0;
           end
