@@ -75,7 +75,8 @@
       "+test=review_branch",
       "+test=review_update",
       "+test=stress +seed=1",
-      "+test=fetch_fault"
+      "+test=fetch_fault",
+      "+test=miss_order"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2294,6 +2294,118 @@ module cieza_ifu_tb;
     step(300);
   endtask
 
+  // refill order
+
+  // Thread 0 bounces on one cached line: three instructions and a return
+  // whose stack entry was never written, so the return never folds and
+  // execute resteers the thread every 7 to 10 cycles. Execute's call stack
+  // is filled with the line's address so that every return comes back to
+  // it. Threads 1 to 3 run straight through code that is not cached, so
+  // every line they reach misses. Thread 5 then misses on a new line eight
+  // times. Its line must be requested before more than THREADS refills of
+  // other lines start, counting one that is already under way when it
+  // misses. The count starts at the resteer, a cycle or two before the
+  // miss, which can only add a refill that the bound counts anyway.
+  localparam logic [31:0] BOUNCE_LINE = 32'h0000_3400;
+  localparam logic [31:0] STREAM_CODE = 32'h0010_0000;
+  localparam logic [31:0] LATE_LINES = 32'h0080_0000;
+  localparam int LATE_TRIES = 8;
+  localparam int LATE_LIMIT = 4000;
+
+  function automatic void bounce(logic [31:0] line, int leading);
+    bench.image.org(line);
+    bench.image.alu(leading);
+    bench.image.ret();
+  endfunction
+
+  function automatic void return_to(int thread, logic [31:0] line, int returns);
+    repeat (returns)
+      bench.model.thread_state[thread].call_stack.push_back(word_addr_t'(line >> 2));
+  endfunction
+
+  task automatic test_miss_order();
+    logic [31:0] line;
+    int requests;
+    int ahead;
+    bit over;
+    int worst;
+    int waited;
+    int starved;
+    int logged;
+    cycle_limit = 2000 + LATE_TRIES * (LATE_LIMIT + 200);
+    bench.answer_delay_min = 2;
+    bench.answer_delay_max = 12;
+    bounce(BOUNCE_LINE, 3);
+    return_to(0, BOUNCE_LINE, 8000);
+    bench.resteer(0, BOUNCE_LINE);
+    for (int t = 1; t < 4; t++)
+      bench.resteer(t, STREAM_CODE * t);
+    step(2000);
+    require(bench.mispredicts_at(word_addr_t'((BOUNCE_LINE + 32'hc) >> 2)) > 100,
+            "thread 0's return did not keep resteering it");
+    logged = bench.request_log.size();
+
+    worst = 0;
+    starved = 0;
+    for (int k = 0; k < LATE_TRIES; k++) begin
+      line = spin(bench.image, LATE_LINES + 32'h1040 * k);
+      bench.resteer(5, line);
+      step(2);
+      requests = bench.restart_requests[5];
+      waited = 0;
+      over = 0;
+      while (waited < LATE_LIMIT && !bench.request_number.exists(line[31:5])) begin
+        if (!over && bench.ar_requests - requests > THREADS) begin
+          bench.fail($sformatf("try %0d: %0d refills of other lines started before thread 5's line %h, bound %0d",
+                               k, bench.ar_requests - requests, line, THREADS));
+          over = 1;
+        end
+        step();
+        waited++;
+      end
+      if (!bench.request_number.exists(line[31:5])) begin
+        starved++;
+        bench.fail($sformatf("try %0d: thread 5's line %h was not requested in %0d cycles, %0d other refills",
+                             k, line, LATE_LIMIT, bench.ar_requests - requests));
+        bench.configure(5, OP_STOP);
+        step(20);
+        continue;
+      end
+      ahead = bench.request_number[line[31:5]] - 1 - requests;
+      if (ahead > worst)
+        worst = ahead;
+      for (int i = 0; i < 400 && seen(line) == 0; i++)
+        step();
+      require(seen(line) > 0, $sformatf("try %0d: thread 5 got no instruction of its line", k));
+      bench.configure(5, OP_STOP);
+      step(20);
+    end
+    $display("thread 5's line requested after at most %0d refills of other lines, not requested in %0d of %0d tries",
+             worst, starved, LATE_TRIES);
+
+    // A streaming thread misses again a few cycles after its refill ends, so
+    // the bound holds between two requests of its lines too.
+    for (int t = 1; t < 4; t++) begin
+      ahead = 0;
+      worst = 0;
+      for (int i = logged; i < bench.request_log.size(); i++) begin
+        if ({bench.request_log[i], 5'b00000} >= STREAM_CODE * t &&
+            {bench.request_log[i], 5'b00000} < STREAM_CODE * (t + 1)) begin
+          if (ahead > worst)
+            worst = ahead;
+          ahead = 0;
+        end else
+          ahead++;
+      end
+      if (ahead > worst)
+        worst = ahead;
+      $display("streaming thread %0d: %0d instructions, at most %0d requests of other lines between two of its own",
+               t, done(t), worst);
+      require(worst <= THREADS, $sformatf("streaming thread %0d waited behind %0d requests of other lines, bound %0d",
+                                          t, worst, THREADS));
+    end
+  endtask
+
   initial begin
     wait (bench != null);
     void'($urandom(seed));
@@ -2312,6 +2424,7 @@ module cieza_ifu_tb;
       "review_update": test_review_update();
       "stress": test_stress();
       "fetch_fault": test_fetch_fault();
+      "miss_order": test_miss_order();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

@@ -118,6 +118,12 @@ package ifu_tb_pkg;
     bit axi_in_reset;
     int requests_for[logic [26:0]];
 
+    // request order and answer timing
+    int request_number[logic [26:0]];
+    logic [26:0] request_log[$];
+    int answer_delay_min;
+    int answer_delay_max;
+
     // resteer latency
     longint restart_at[THREAD_SLOTS];
     bit restart_open[THREAD_SLOTS];
@@ -230,6 +236,8 @@ package ifu_tb_pkg;
       last_ar_cycle = -1000;
       last_axi_reset = -1000;
       axi_in_reset = 1;
+      answer_delay_min = 0;
+      answer_delay_max = 0;
       foreach (restart_at[i]) begin
         restart_at[i] = 0;
         restart_open[i] = 0;
@@ -871,6 +879,8 @@ package ifu_tb_pkg;
     bit burst_bad[$];
     int burst_bad_beat[$];
     logic [1:0] burst_response[$];
+    longint burst_ready_at[$];
+    longint edges;
     int beat;
     bit rvalid_now;
     bit arready_now;
@@ -886,6 +896,7 @@ package ifu_tb_pkg;
     function new(ifu_bench owner);
       bench = owner;
       beat = 0;
+      edges = 0;
       rvalid_now = 0;
       arready_now = 0;
       beat_data = '0;
@@ -908,6 +919,7 @@ package ifu_tb_pkg;
       bit first_after_reset;
       fields = {arid, arlen, arsize, arburst, arcache, arprot};
       core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+      edges++;
       if (!axi_rst_n) begin
         if (arvalid !== 1'b0 || rready !== 1'b0)
           bench.fail("m_axi_arvalid or m_axi_rready high during axi_rst_n");
@@ -919,6 +931,7 @@ package ifu_tb_pkg;
         burst_bad.delete();
         burst_bad_beat.delete();
         burst_response.delete();
+        burst_ready_at.delete();
         bench.bursts_outstanding = 0;
         beat = 0;
         rvalid_now = 0;
@@ -959,6 +972,8 @@ package ifu_tb_pkg;
           bench.fail($sformatf("AR fixed fields %h wrong", fields));
         if (!(previous_arvalid && !previous_handshake)) begin
           bench.ar_requests++;
+          bench.request_number[araddr[31:5]] = bench.ar_requests;
+          bench.request_log.push_back(araddr[31:5]);
           bench.last_ar_cycle = bench.cycle;
           if (!rst_n && core_reset_edges > 3)
             bench.fail("new AXI request during rst_n");
@@ -983,6 +998,9 @@ package ifu_tb_pkg;
           burst_response.push_back($urandom_range(0, 1) == 1 ? 2'd3 : 2'd2);
           burst_bad_beat.push_back(int'($urandom_range(0, 3)));
         end
+        burst_ready_at.push_back(edges + (bench.answer_delay_max > 0 ?
+                                          longint'($urandom_range(bench.answer_delay_min, bench.answer_delay_max)) :
+                                          0));
         bench.requests_for[araddr[31:5]] = bench.requests_for.exists(araddr[31:5]) ?
                                            bench.requests_for[araddr[31:5]] + 1 : 1;
         begin
@@ -1010,6 +1028,7 @@ package ifu_tb_pkg;
           void'(burst_bad.pop_front());
           void'(burst_bad_beat.pop_front());
           void'(burst_response.pop_front());
+          void'(burst_ready_at.pop_front());
           bench.bursts_outstanding--;
           bench.last_beat_cycle = bench.cycle;
           beat = 0;
@@ -1019,7 +1038,7 @@ package ifu_tb_pkg;
       end
 
       // beat data is fixed when rvalid rises, so that code changes cannot move it
-      if (!rvalid_now && burst_line.size() > 0) begin
+      if (!rvalid_now && burst_line.size() > 0 && edges >= burst_ready_at[0]) begin
         rvalid_now = int'($urandom_range(0, 99)) < bench.rvalid_percent;
         beat_data = bench.image.beat(burst_line[0], beat);
         beat_resp = 2'd0;
