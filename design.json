@@ -76,7 +76,8 @@
       "+test=review_update",
       "+test=stress +seed=1",
       "+test=fetch_fault",
-      "+test=miss_order"
+      "+test=miss_order",
+      "+test=decode_order"
     ]
   },
   "spec": "doc/plan.rst",

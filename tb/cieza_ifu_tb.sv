@@ -2406,6 +2406,112 @@ module cieza_ifu_tb;
     end
   endtask
 
+  // decode order
+
+  // Five threads stream on cached loops. Thread 5 runs from a good line into
+  // a line whose burst fails while decode stalls, so its older instructions
+  // wait with its fault set. Decode then takes a transfer in every cycle
+  // while the other threads are resteered every 7 cycles, from a different
+  // phase in each try. At most THREADS - 1 transfers of other threads may
+  // come before each transfer of thread 5 and before its fault group, apart
+  // from the first transfer of each restarting thread.
+  localparam logic [31:0] ORDER_LOOPS = 32'h0003_0000;
+  localparam logic [31:0] ORDER_FAULTS = 32'h0003_8000;
+  localparam logic [31:0] SHARE_CODE = 32'h0003_c000;
+  localparam int ORDER_TRIES = 14;
+  localparam int SHARE_CYCLES = 6000;
+  localparam int SHARE_GAPS[3][2] = '{'{1, 1}, '{2, 2}, '{2, 3}};
+
+  task automatic test_decode_order();
+    logic [31:0] entry[THREADS];
+    logic [31:0] older;
+    longint start;
+    longint started[THREADS];
+    longint share[THREADS];
+    real mean;
+    int faults;
+    int victim;
+    cycle_limit = 2000 + ORDER_TRIES * 1000 + SHARE_CYCLES + 2000;
+    for (int t = 0; t < THREADS - 1; t++) begin
+      entry[t] = straight(bench.image, home(t, ORDER_LOOPS + 32'h400 * t), 8);
+      bench.resteer(t, entry[t]);
+    end
+    step(1500);
+
+    for (int k = 0; k < ORDER_TRIES; k++) begin
+      older = ORDER_FAULTS + 32'h80 * k;
+      bench.image.org(older);
+      bench.image.alu(8);
+      void'(spin(bench.image, older + 32'h20));
+      fail_line(older + 32'h20, 2'd2, k % 4);
+      faults = bench.thread_faults[5];
+      bench.ready_percent = 0;
+      start = bench.cycle;
+      bench.resteer(5, older);
+      wait_error_end(older + 32'h20, start, 600);
+      step(30);
+      bench.order_thread = 5;
+      bench.order_others = 0;
+      bench.ready_percent = 100;
+      step(k % 7);
+      for (int i = 0; i < 16 && bench.thread_faults[5] == faults; i++) begin
+        victim = (i + k / 7) % (THREADS - 1);
+        bench.resteer(victim, entry[victim]);
+        step(7);
+      end
+      wait_fault(5, faults + 1, 200, "fault behind older instructions");
+      bench.order_thread = -1;
+      require(seen(older + 32'h1c) > 0, "the instructions ahead of the fault were not taken");
+      step(100);
+      require(seen(older + 32'h20) > 0, "the retry after the fault was not served");
+      bench.configure(5, OP_STOP);
+      step(20);
+    end
+    $display("faulted thread: %0d transfers checked, at most %0d transfers of other threads ahead of one",
+             bench.order_checked, bench.order_worst);
+
+    // Threads 0 to 2 each run one instruction and a return that never folds,
+    // so a restart comes every two or three cycles, while threads 3 to 5
+    // stream. Each thread restarts every 7 cycles, so the phases of the
+    // first resteers stay, and each window starts them with other gaps. The
+    // streaming threads must share decode equally in every window. We allow
+    // 20% either way, because equal shares differ by a transfer or two,
+    // while a round-robin that each restart puts back behind the restarting
+    // thread puts the first streaming thread 45% or more above the mean.
+    for (int t = 0; t < 3; t++)
+      bounce(home(t, SHARE_CODE + 32'h400 * t), 1);
+    for (int w = 0; w < $size(SHARE_GAPS); w++) begin
+      stop_all();
+      step(20);
+      for (int t = 3; t < THREADS; t++)
+        bench.resteer(t, entry[t - 3]);
+      for (int t = 0; t < 3; t++) begin
+        return_to(t, home(t, SHARE_CODE + 32'h400 * t), SHARE_CYCLES / 4);
+        bench.resteer(t, home(t, SHARE_CODE + 32'h400 * t));
+        if (t < 2)
+          step(SHARE_GAPS[w][t]);
+      end
+      step(300);
+      for (int t = 0; t < THREADS; t++)
+        started[t] = done(t);
+      step(SHARE_CYCLES / $size(SHARE_GAPS));
+      mean = 0.0;
+      for (int t = 0; t < THREADS; t++) begin
+        share[t] = done(t) - started[t];
+        if (t >= 3)
+          mean += real'(share[t]) / 3.0;
+      end
+      $display("gaps %0d and %0d: restarting threads %0d, %0d and %0d instructions, streaming threads %0d, %0d and %0d",
+               SHARE_GAPS[w][0], SHARE_GAPS[w][1], share[0], share[1], share[2], share[3], share[4], share[5]);
+      for (int t = 0; t < 3; t++)
+        require(share[t] > 100, $sformatf("restarting thread %0d ran only %0d instructions", t, share[t]));
+      for (int t = 3; t < THREADS; t++)
+        require(real'(share[t]) >= 0.8 * mean && real'(share[t]) <= 1.2 * mean,
+                $sformatf("gaps %0d and %0d: streaming thread %0d ran %0d instructions, mean %0.1f",
+                          SHARE_GAPS[w][0], SHARE_GAPS[w][1], t, share[t], mean));
+    end
+  endtask
+
   initial begin
     wait (bench != null);
     void'($urandom(seed));
@@ -2425,6 +2531,7 @@ module cieza_ifu_tb;
       "stress": test_stress();
       "fetch_fault": test_fetch_fault();
       "miss_order": test_miss_order();
+      "decode_order": test_decode_order();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

@@ -124,6 +124,13 @@ package ifu_tb_pkg;
     int answer_delay_min;
     int answer_delay_max;
 
+    // decode order around a faulted thread
+    bit first_due[THREAD_SLOTS];
+    int order_thread;
+    int order_others;
+    int order_checked;
+    int order_worst;
+
     // resteer latency
     longint restart_at[THREAD_SLOTS];
     bit restart_open[THREAD_SLOTS];
@@ -238,6 +245,12 @@ package ifu_tb_pkg;
       axi_in_reset = 1;
       answer_delay_min = 0;
       answer_delay_max = 0;
+      foreach (first_due[i])
+        first_due[i] = 0;
+      order_thread = -1;
+      order_others = 0;
+      order_checked = 0;
+      order_worst = -1;
       foreach (restart_at[i]) begin
         restart_at[i] = 0;
         restart_open[i] = 0;
@@ -350,6 +363,8 @@ package ifu_tb_pkg;
         error_end_at.delete();
         foreach (restart_open[i])
           restart_open[i] = 0;
+        foreach (first_due[i])
+          first_due[i] = 0;
         foreach (fault_quiet[i])
           fault_quiet[i] = 0;
         if (sample.valid !== 2'b00 || sample.br_valid !== 1'b0 || sample.fault !== 1'b0)
@@ -470,10 +485,12 @@ package ifu_tb_pkg;
         restart_open[t] = 1;
         restart_ready[t] = 1;
         restart_requests[t] = ar_requests;
+        first_due[t] = 1;
       end
       if (packet.kind == KIND_CONFIG && packet.op == OP_STOP) begin
         withdraw_mask[t] = 1;
         restart_open[t] = 0;
+        first_due[t] = 0;
       end
       if (packet.kind == KIND_CONFIG && packet.op == OP_INVALIDATE)
         foreach (model.thread_state[i])
@@ -541,6 +558,9 @@ package ifu_tb_pkg;
       if (!taken)
         return;
       transfers_total++;
+      watch_order(t, first_due[t] && cycle > restart_at[t], sample.fault);
+      if (cycle > restart_at[t])
+        first_due[t] = 0;
       thread_items[t] += sample.valid == 2'b11 ? 2 : sample.valid == 2'b01 ? 1 : 0;
       if (sample.br_valid)
         thread_items[t]++;
@@ -550,6 +570,28 @@ package ifu_tb_pkg;
       end
       order_items(sample, items);
       transfer(t, items, sample.valid == 2'b00);
+    endfunction
+
+    // Transfers of other threads ahead of each transfer of the watched
+    // thread. The first transfer of a thread restarting after a resteer
+    // ranks in class 1 and is not counted.
+    function void watch_order(int t, bit restart_first, bit fault);
+      string what;
+      if (order_thread < 0)
+        return;
+      if (t != order_thread) begin
+        if (!restart_first)
+          order_others++;
+        return;
+      end
+      order_checked++;
+      what = fault ? "fault group" : "transfer";
+      if (order_others > order_worst)
+        order_worst = order_others;
+      if (order_others > THREADS - 1)
+        fail($sformatf("%0d transfers of other threads came before a %s of faulted thread %0d, limit %0d",
+                       order_others, what, t, THREADS - 1));
+      order_others = 0;
     endfunction
 
     function dec_item_t fault_item(dec_sample_t sample);
