@@ -77,7 +77,8 @@
       "+test=stress +seed=1",
       "+test=fetch_fault",
       "+test=miss_order",
-      "+test=decode_order"
+      "+test=decode_order",
+      "+test=burst_last"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2512,6 +2512,88 @@ module cieza_ifu_tb;
     end
   endtask
 
+  // misplaced m_axi_rlast
+
+  // Thread 0 misses on a line whose next burst has m_axi_rlast on the beats
+  // that the case gives, and an error response on some, and thread 1 misses
+  // on another line a few cycles later, so that it waits behind that refill.
+  // The slave always sends the four beats that m_axi_arlen asks for, slowly,
+  // so that an early m_axi_rlast stands well before the fourth beat. A burst
+  // without an error must leave its line invalid and be requested once more,
+  // and one with an error must end in a fault group. No beat may land in
+  // another line, so every instruction of both threads must be the memory's.
+  localparam logic [31:0] RLAST_LINES = 32'h0005_0000;
+  localparam int RLAST_CASES = 12;
+  localparam logic [3:0] RLAST_LAST[RLAST_CASES] = '{4'b0000, 4'b0000, 4'b0001, 4'b0010, 4'b0100, 4'b1001,
+                                                     4'b1010, 4'b1100, 4'b0010, 4'b1001, 4'b0100, 4'b0001};
+  localparam logic [3:0] RLAST_ERRORS[RLAST_CASES] = '{4'b0000, 4'b0010, 4'b0000, 4'b0000, 4'b0000, 4'b0000,
+                                                       4'b0000, 4'b0000, 4'b0010, 4'b0001, 4'b1000, 4'b0100};
+
+  task automatic test_burst_last();
+    logic [31:0] line_a;
+    logic [31:0] line_b;
+    logic [31:0] background[THREADS];
+    int faults_a;
+    int faults_b;
+    int errors;
+    string name;
+    cycle_limit = 2500 + RLAST_CASES * 3000;
+    for (int t = 2; t < THREADS; t++) begin
+      background[t] = spin(bench.image, home(t, 32'h0004_0000 + 32'h40 * t));
+      bench.resteer(t, background[t]);
+    end
+    step(2000);
+    bench.answer_delay_min = 2;
+    bench.answer_delay_max = 6;
+    bench.beat_gap = 4;
+
+    for (int k = 0; k < RLAST_CASES; k++) begin
+      // A case that failed may have left a refill hanging, so the next one
+      // starts from a reset of both domains.
+      if (k > 0 && bench.errors > errors) begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        axi_rst_n = 1'b0;
+        step(10);
+        axi_rst_n = 1'b1;
+        step(5);
+        for (int t = 2; t < THREADS; t++)
+          bench.resteer(t, background[t]);
+        rst_n = 1'b1;
+        step(1400);
+      end
+      errors = bench.errors;
+      name = $sformatf("m_axi_rlast on beats %b, errors on beats %b", RLAST_LAST[k], RLAST_ERRORS[k]);
+      line_a = RLAST_LINES + 32'h100 * k;
+      line_b = RLAST_LINES + 32'h100 * k + 32'h40;
+      tour_stop(bench.image, line_a, line_a);
+      tour_stop(bench.image, line_b, line_b);
+      bench.shape_next(line_a, RLAST_LAST[k], RLAST_ERRORS[k]);
+      faults_a = bench.thread_faults[0];
+      faults_b = bench.thread_faults[1];
+      bench.resteer(0, line_a);
+      step(6);
+      bench.resteer(1, line_b);
+      for (int i = 0; i < 1500 && !(seen(line_a) > 0 && seen(line_b) > 0); i++)
+        step();
+      require(seen(line_a) > 0, $sformatf("%s: thread 0 never got its line", name));
+      require(seen(line_b) > 0, $sformatf("%s: thread 1, waiting behind the burst, never got its line", name));
+      if (RLAST_ERRORS[k] != 4'b0000)
+        require(bench.thread_faults[0] == faults_a + 1, $sformatf("%s: thread 0 took no fault group", name));
+      else
+        require(bench.thread_faults[0] == faults_a, $sformatf("%s: thread 0 took a fault group", name));
+      require(bench.thread_faults[1] == faults_b, $sformatf("%s: thread 1 took a fault group", name));
+      require(bench.requests_of(line_a) == 2, $sformatf("%s: the line was requested %0d times, not twice", name,
+                                                        bench.requests_of(line_a)));
+      require(bench.requests_of(line_b) == 1, $sformatf("%s: the other line was requested %0d times, not once",
+                                                        name, bench.requests_of(line_b)));
+      step(50);
+      bench.configure(0, OP_STOP);
+      bench.configure(1, OP_STOP);
+      step(30);
+    end
+  endtask
+
   initial begin
     wait (bench != null);
     void'($urandom(seed));
@@ -2532,6 +2614,7 @@ module cieza_ifu_tb;
       "fetch_fault": test_fetch_fault();
       "miss_order": test_miss_order();
       "decode_order": test_decode_order();
+      "burst_last": test_burst_last();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

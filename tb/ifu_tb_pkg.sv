@@ -40,6 +40,13 @@ package ifu_tb_pkg;
     ex_packet_t packet;
   } retry_t;
 
+  // beats of one burst that carry m_axi_rlast and an error response
+  typedef struct {
+    logic [3:0] last_beats;
+    logic [3:0] error_beats;
+    logic [1:0] response;
+  } burst_shape_t;
+
   class ifu_bench;
     string test;
     int unsigned seed;
@@ -118,11 +125,13 @@ package ifu_tb_pkg;
     bit axi_in_reset;
     int requests_for[logic [26:0]];
 
-    // request order and answer timing
+    // request order, burst shapes and answer timing
     int request_number[logic [26:0]];
     logic [26:0] request_log[$];
+    burst_shape_t shapes[logic [26:0]][$];
     int answer_delay_min;
     int answer_delay_max;
+    int beat_gap;
 
     // decode order around a faulted thread
     bit first_due[THREAD_SLOTS];
@@ -245,6 +254,7 @@ package ifu_tb_pkg;
       axi_in_reset = 1;
       answer_delay_min = 0;
       answer_delay_max = 0;
+      beat_gap = 0;
       foreach (first_due[i])
         first_due[i] = 0;
       order_thread = -1;
@@ -594,6 +604,15 @@ package ifu_tb_pkg;
       order_others = 0;
     endfunction
 
+    function void shape_next(logic [31:0] address, logic [3:0] last_beats, logic [3:0] error_beats = 4'b0000,
+                             logic [1:0] response = 2'd2);
+      burst_shape_t shape;
+      shape.last_beats = last_beats;
+      shape.error_beats = error_beats;
+      shape.response = response;
+      shapes[address[31:5]].push_back(shape);
+    endfunction
+
     function dec_item_t fault_item(dec_sample_t sample);
       dec_item_t item;
       item = slot_item(sample, 0);
@@ -919,10 +938,12 @@ package ifu_tb_pkg;
     ifu_bench bench;
     logic [26:0] burst_line[$];
     bit burst_bad[$];
-    int burst_bad_beat[$];
+    logic [3:0] burst_error_beats[$];
+    logic [3:0] burst_last_beats[$];
     logic [1:0] burst_response[$];
     longint burst_ready_at[$];
     longint edges;
+    longint next_beat_at;
     int beat;
     bit rvalid_now;
     bit arready_now;
@@ -939,6 +960,7 @@ package ifu_tb_pkg;
       bench = owner;
       beat = 0;
       edges = 0;
+      next_beat_at = 0;
       rvalid_now = 0;
       arready_now = 0;
       beat_data = '0;
@@ -971,7 +993,8 @@ package ifu_tb_pkg;
         bench.axi_in_reset = 1;
         burst_line.delete();
         burst_bad.delete();
-        burst_bad_beat.delete();
+        burst_error_beats.delete();
+        burst_last_beats.delete();
         burst_response.delete();
         burst_ready_at.delete();
         bench.bursts_outstanding = 0;
@@ -1030,15 +1053,26 @@ package ifu_tb_pkg;
         bench.ar_handshakes++;
         bench.bursts_outstanding++;
         burst_line.push_back(araddr[31:5]);
-        if (bench.fail_next.exists(araddr[31:5]) && bench.fail_next[araddr[31:5]] > 0) begin
+        if (bench.shapes.exists(araddr[31:5]) && bench.shapes[araddr[31:5]].size() > 0) begin
+          burst_shape_t shape;
+          shape = bench.shapes[araddr[31:5]].pop_front();
+          burst_bad.push_back(shape.error_beats != 4'b0000);
+          burst_response.push_back(shape.response);
+          burst_error_beats.push_back(shape.error_beats);
+          burst_last_beats.push_back(shape.last_beats);
+        end else if (bench.fail_next.exists(araddr[31:5]) && bench.fail_next[araddr[31:5]] > 0) begin
+          int bad_beat;
           bench.fail_next[araddr[31:5]]--;
           burst_bad.push_back(1);
           burst_response.push_back(bench.fail_response);
-          burst_bad_beat.push_back(bench.fail_beat >= 0 ? bench.fail_beat : int'($urandom_range(0, 3)));
+          bad_beat = bench.fail_beat >= 0 ? bench.fail_beat : int'($urandom_range(0, 3));
+          burst_error_beats.push_back(4'b0001 << bad_beat);
+          burst_last_beats.push_back(4'b1000);
         end else begin
           burst_bad.push_back(int'($urandom_range(0, 99)) < bench.error_percent);
           burst_response.push_back($urandom_range(0, 1) == 1 ? 2'd3 : 2'd2);
-          burst_bad_beat.push_back(int'($urandom_range(0, 3)));
+          burst_error_beats.push_back(4'b0001 << $urandom_range(0, 3));
+          burst_last_beats.push_back(4'b1000);
         end
         burst_ready_at.push_back(edges + (bench.answer_delay_max > 0 ?
                                           longint'($urandom_range(bench.answer_delay_min, bench.answer_delay_max)) :
@@ -1068,7 +1102,8 @@ package ifu_tb_pkg;
           bench.burst_done(burst_line[0], burst_bad[0]);
           void'(burst_line.pop_front());
           void'(burst_bad.pop_front());
-          void'(burst_bad_beat.pop_front());
+          void'(burst_error_beats.pop_front());
+          void'(burst_last_beats.pop_front());
           void'(burst_response.pop_front());
           void'(burst_ready_at.pop_front());
           bench.bursts_outstanding--;
@@ -1077,16 +1112,17 @@ package ifu_tb_pkg;
         end else
           beat++;
         rvalid_now = 0;
+        next_beat_at = edges + bench.beat_gap;
       end
 
       // beat data is fixed when rvalid rises, so that code changes cannot move it
-      if (!rvalid_now && burst_line.size() > 0 && edges >= burst_ready_at[0]) begin
+      if (!rvalid_now && burst_line.size() > 0 && edges >= burst_ready_at[0] && edges >= next_beat_at) begin
         rvalid_now = int'($urandom_range(0, 99)) < bench.rvalid_percent;
         beat_data = bench.image.beat(burst_line[0], beat);
         beat_resp = 2'd0;
         if (burst_bad[0]) begin
           beat_data = ~beat_data;
-          if (beat == burst_bad_beat[0])
+          if (burst_error_beats[0][beat])
             beat_resp = burst_response[0];
         end
       end
@@ -1094,7 +1130,7 @@ package ifu_tb_pkg;
 
       arready = arready_now;
       rvalid = rvalid_now;
-      rlast = rvalid_now && beat == 3;
+      rlast = rvalid_now && burst_last_beats[0][beat];
       rresp = rvalid_now ? beat_resp : 2'd0;
       rdata = rvalid_now ? beat_data : 64'd0;
     endfunction
