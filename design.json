@@ -57,6 +57,7 @@
       "tb/ifu_tb_pkg.sv",
       "tb/ifu_tb_programs.sv",
       "tb/ifu_tb_axi_memory.sv",
+      "tb/ifu_tb_clear_watch.sv",
       "tb/cieza_ifu_tb.sv"
     ],
     "inc": [],
@@ -78,7 +79,8 @@
       "+test=fetch_fault",
       "+test=miss_order",
       "+test=decode_order",
-      "+test=burst_last"
+      "+test=burst_last",
+      "+test=reset_phase"
     ]
   },
   "spec": "doc/plan.rst",

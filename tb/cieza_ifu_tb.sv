@@ -2594,6 +2594,166 @@ module cieza_ifu_tb;
     end
   endtask
 
+  // reset phases
+
+  // Each side's clear of the crossing FIFOs, watched against its own clock
+  bind ifu_memory ifu_tb_clear_watch u_clear_watch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .axi_clk    (axi_clk),
+    .axi_rst_n  (axi_rst_n),
+    .core_clear (core_fifo_rst_n),
+    .axi_clear  (axi_fifo_rst_n)
+  );
+
+  // Edges of its own clock that one reset pulse covers, from one (a pulse
+  // well under a cycle) to many
+  function automatic int pulse_edges();
+    case ($urandom_range(0, 3))
+      0: return 1;
+      1: return 2;
+      2: return int'($urandom_range(3, 8));
+      default: return int'($urandom_range(9, 60));
+    endcase
+  endfunction
+
+  function automatic real random_ns(real low, real high);
+    return low + (high - low) * real'($urandom_range(0, 1000)) / 1000.0;
+  endfunction
+
+  // rst_n falls at a random phase of clk, covers this many rising edges and
+  // rises up to 2.9 ns after the last. Execute's resteers are queued so that
+  // the first is presented at the first edge after the release.
+  task automatic core_pulse(int edges, logic [31:0] restart_at[THREADS], int skipped);
+    @(posedge clk);
+    #(random_ns(0.3, period_ns - 0.3) * 1ns);
+    rst_n = 1'b0;
+    for (int e = 1; e < edges; e++) begin
+      @(posedge clk);
+      if (e == edges - 1)
+        @(negedge clk);
+    end
+    for (int t = 0; t < THREADS; t++)
+      if (t != skipped)
+        bench.resteer(t, restart_at[t]);
+    @(posedge clk);
+    #(random_ns(0.2, 2.9) * 1ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic axi_pulse(int edges);
+    @(posedge axi_clk);
+    #(random_ns(0.3, axi_period_ns - 0.3) * 1ns);
+    axi_rst_n = 1'b0;
+    repeat (edges)
+      @(posedge axi_clk);
+    #(random_ns(0.2, 3.8) * 1ns);
+    axi_rst_n = 1'b1;
+  endtask
+
+  // Four threads spin on hits, one runs a loop of four lines and one runs
+  // straight through code that is not cached, so that misses, bursts in
+  // flight and waiting requests meet every reset. Each episode is rst_n
+  // alone, axi_rst_n alone, or both overlapping in either order. Every
+  // thread must then run on, with every instruction as in memory. After
+  // rst_n the streaming thread is restarted only once the others have their
+  // lines, so that the episode does not depend on the order of refills among
+  // several missing threads.
+  localparam logic [31:0] PHASE_CODE = 32'h0005_8000;
+  localparam logic [31:0] PHASE_STREAM = 32'h0060_0000;
+  localparam int PHASE_STREAM_LINES = 8192;
+  localparam int PHASE_STREAMER = 3;
+  localparam int PHASE_EPISODES = 24;
+
+  task automatic wait_progress(longint progress[THREADS], int skipped, int limit);
+    bit lagging;
+    for (int waited = 0; waited < limit; waited++) begin
+      lagging = 0;
+      for (int t = 0; t < THREADS; t++)
+        if (t != skipped && done(t) < progress[t] + 16)
+          lagging = 1;
+      if (!lagging)
+        break;
+      step();
+    end
+  endtask
+
+  task automatic test_reset_phase();
+    logic [31:0] entry[THREADS];
+    longint progress[THREADS];
+    string kinds[4] = '{"rst_n alone", "axi_rst_n alone", "rst_n, then axi_rst_n", "axi_rst_n, then rst_n"};
+    int kind;
+    int core_edges;
+    int axi_edges;
+    real core_delay;
+    real axi_delay;
+    cycle_limit = 2000 + PHASE_EPISODES * 4000;
+    for (int t = 0; t < THREADS; t++)
+      if (t == 4) begin
+        entry[t] = straight(bench.image, PHASE_CODE + 32'h400, 8);
+        bench.ask_lines(entry[t], 6);
+      end else if (t != PHASE_STREAMER) begin
+        entry[t] = spin(bench.image, home(t, PHASE_CODE + 32'h40 * t));
+        bench.ask_lines(entry[t], 3);
+      end
+    entry[PHASE_STREAMER] = PHASE_STREAM;
+    bench.ask_lines(PHASE_STREAM, PHASE_STREAM_LINES);
+    bench.check_lines = 1;
+    bench.answer_delay_min = 2;
+    bench.answer_delay_max = 12;
+    bench.arready_percent = 60;
+    bench.rvalid_percent = 70;
+    bench.watch_clears = 1;
+    for (int t = 0; t < THREADS; t++)
+      bench.resteer(t, entry[t]);
+    step(1500);
+
+    for (int e = 0; e < PHASE_EPISODES; e++) begin
+      kind = e % 4;
+      step(int'($urandom_range(50, 300)));
+      case ($urandom_range(0, 2))
+        0: begin
+          bench.hold_arready = 1;
+          wait_request(400);
+        end
+        1: wait_beat(400);
+        default: ;
+      endcase
+      core_edges = pulse_edges();
+      axi_edges = pulse_edges();
+      core_delay = kind == 3 ? random_ns(0.0, (axi_edges + 1) * axi_period_ns) : 0.0;
+      axi_delay = kind == 2 ? random_ns(0.0, (core_edges + 1) * period_ns) : 0.0;
+      if (bench.trace)
+        bench.note($sformatf("episode %0d: %s, %0d and %0d edges", e, kinds[kind], core_edges, axi_edges));
+      fork
+        if (kind != 1) begin
+          #(core_delay * 1ns);
+          core_pulse(core_edges, entry, PHASE_STREAMER);
+        end
+        if (kind != 0) begin
+          #(axi_delay * 1ns);
+          axi_pulse(axi_edges);
+        end
+      join
+      for (int t = 0; t < THREADS; t++)
+        progress[t] = done(t);
+      step(int'($urandom_range(0, 20)));
+      bench.hold_arready = 0;
+
+      // after rst_n the clear takes 1,024 cycles before anything hits
+      wait_progress(progress, kind == 1 ? -1 : PHASE_STREAMER, kind == 1 ? 1500 : 3000);
+      if (kind != 1) begin
+        bench.resteer(PHASE_STREAMER, PHASE_STREAM);
+        wait_progress(progress, -1, 1000);
+      end
+      for (int t = 0; t < THREADS; t++)
+        require(done(t) >= progress[t] + 16,
+                $sformatf("episode %0d (%s): thread %0d ran only %0d instructions after it", e, kinds[kind], t,
+                          done(t) - progress[t]));
+    end
+    bench.watch_clears = 0;
+  endtask
+
   initial begin
     wait (bench != null);
     void'($urandom(seed));
@@ -2615,6 +2775,7 @@ module cieza_ifu_tb;
       "miss_order": test_miss_order();
       "decode_order": test_decode_order();
       "burst_last": test_burst_last();
+      "reset_phase": test_reset_phase();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

@@ -128,10 +128,15 @@ package ifu_tb_pkg;
     // request order, burst shapes and answer timing
     int request_number[logic [26:0]];
     logic [26:0] request_log[$];
+    bit check_lines;
+    bit asked_lines[logic [26:0]];
     burst_shape_t shapes[logic [26:0]][$];
     int answer_delay_min;
     int answer_delay_max;
     int beat_gap;
+
+    // crossing FIFO clears, checked by the bound watch
+    bit watch_clears;
 
     // decode order around a faulted thread
     bit first_due[THREAD_SLOTS];
@@ -255,6 +260,8 @@ package ifu_tb_pkg;
       answer_delay_min = 0;
       answer_delay_max = 0;
       beat_gap = 0;
+      check_lines = 0;
+      watch_clears = 0;
       foreach (first_due[i])
         first_due[i] = 0;
       order_thread = -1;
@@ -602,6 +609,12 @@ package ifu_tb_pkg;
         fail($sformatf("%0d transfers of other threads came before a %s of faulted thread %0d, limit %0d",
                        order_others, what, t, THREADS - 1));
       order_others = 0;
+    endfunction
+
+    // lines that a thread can fetch, so that a request of any other line is an error
+    function void ask_lines(logic [31:0] address, int lines);
+      for (int l = 0; l < lines; l++)
+        asked_lines[address[31:5] + 27'(l)] = 1;
     endfunction
 
     function void shape_next(logic [31:0] address, logic [3:0] last_beats, logic [3:0] error_beats = 4'b0000,
@@ -1040,6 +1053,8 @@ package ifu_tb_pkg;
           bench.request_number[araddr[31:5]] = bench.ar_requests;
           bench.request_log.push_back(araddr[31:5]);
           bench.last_ar_cycle = bench.cycle;
+          if (bench.check_lines && !bench.asked_lines.exists(araddr[31:5]))
+            bench.fail($sformatf("request of line %h, which no thread asked for", araddr));
           if (!rst_n && core_reset_edges > 3)
             bench.fail("new AXI request during rst_n");
         end
