@@ -7,8 +7,8 @@
 // decode one cycle after its first group is written. A thread restarting
 // after a resteer is served first, in the order of the resteers, then threads
 // with two instructions, then threads with anything at all, each of these two
-// classes round-robin. A thread with a
-// fetch fault ranks in the second class with whatever it has left, and once
+// classes round-robin, which a restarting thread's transfer leaves in place.
+// A thread with a fetch fault ranks in the second class with whatever it has left, and once
 // its queues are empty it offers one fault group, whose slot 0 holds the
 // failed address and the thread's return-stack pointer. The choice for the
 // next cycle is made one cycle ahead from the next counts and registered, so
@@ -90,6 +90,7 @@ module ifu_decode_out
   logic [THREADS:0]        source_record;
   logic [THREADS-1:0]      source_fault;
   logic [THREADS-1:0]      pick_above;
+  logic                    pick_restart;
   logic [1:0][THREADS-1:0] next_bypass;
   logic [1:0][THREADS-1:0] next_any;
   logic [1:0][THREADS-1:0] next_restart;
@@ -217,6 +218,8 @@ module ifu_decode_out
   end
 
   // round-robin position after this cycle's transfer
+  assign pick_restart = |(pick & restarting);
+
   always_comb begin
     logic seen;
     seen = 1'b0;
@@ -264,7 +267,7 @@ module ifu_decode_out
   end
 
   assign next_mask[0] = rr_mask;
-  assign next_mask[1] = pick_above;
+  assign next_mask[1] = pick_restart ? rr_mask : pick_above;
 
   // The second choice stands in when a resteer empties the thread of the
   // first. A resteer names one thread, so it never meets both.
@@ -421,7 +424,7 @@ module ifu_decode_out
         end
       end
       fault_pending <= ~flush & ~fault_taken & (fault_pending | fault_set);
-      if (load) begin
+      if (load && !pick_restart) begin
         rr_mask <= pick_above;
       end
     end
