@@ -118,8 +118,8 @@ Every port except ``axi_clk``, ``axi_rst_n`` and ``m_axi_*`` is in the
    * - ``dec_hist0``, ``dec_hist1``
      - out
      - 4
-     - history of the target-address cache entry that matched this
-       instruction's slot, else 0
+     - history of the target-address cache entry when ``dec_hit`` is 1,
+       else 0
    * - ``dec_ras0``, ``dec_ras1``
      - out
      - 4
@@ -132,7 +132,8 @@ Every port except ``axi_clk``, ``axi_rst_n`` and ``m_axi_*`` is in the
      - out
      - 1
      - the target-address cache held an entry for this instruction's slot
-       whose type matches the opcode there
+       whose type matches the opcode there. A return counts only while its
+       thread's return-stack top has been written since ``rst_n``
    * - ``dec_br_valid``
      - out
      - 1
