@@ -132,8 +132,9 @@ Every port except ``axi_clk``, ``axi_rst_n`` and ``m_axi_*`` is in the
      - out
      - 1
      - the target-address cache held an entry for this instruction's slot
-       whose type matches the opcode there. A return counts only while its
-       thread's return-stack top has been written since ``rst_n``
+       whose type matches the instruction there (see Branch records and
+       folding). A return counts only while its thread's return-stack top
+       has been written since ``rst_n``
    * - ``dec_br_valid``
      - out
      - 1
@@ -347,7 +348,8 @@ Branch records and folding
 Each fetch group has at most one prediction, that of the first branch that
 the target-address cache (TAC) holds for the group's address at or after the
 slot where fetch entered it. The unit folds that branch when the
-instruction in its slot has the opcode that the TAC entry states and:
+instruction in its slot has the type that the TAC entry states (type 2 a
+``jalr`` that is not a return, type 3 a return) and:
 
 * a conditional branch: its counter predicts taken;
 * ``jal`` and other ``jalr``: always, to the TAC's target;
