@@ -142,8 +142,8 @@ Every port except ``axi_clk``, ``axi_rst_n`` and ``m_axi_*`` is in the
    * - ``dec_br_pos``
      - out
      - 2
-     - where the folded branch stands: 0 before slot 0, 1 between slot 0
-       and slot 1, 2 after the last valid slot
+     - where the folded branch stands: 0 before slot 0 and for a record
+       alone, 1 between two valid slots, 2 after the last valid slot
    * - ``dec_br_pc``
      - out
      - 30
