@@ -372,8 +372,9 @@ two. Execute resteers when they differ.
 Execute return port
 -------------------
 
-The port takes one packet in every cycle with ``ex_valid`` = 1, from the first
-cycle after ``rst_n`` is released. Packets during ``rst_n`` are ignored.
+The port takes one packet in every cycle with ``ex_valid`` = 1. The first
+rising edge of ``clk`` at which ``rst_n`` is high takes a packet, and packets
+during ``rst_n`` are ignored.
 
 Resteer (kind 0 or 2)
    In the cycle it arrives (cycle 0), the thread's queues, its decode offer
