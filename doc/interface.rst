@@ -398,11 +398,11 @@ Branch update (kind 1 or 2)
    address, ``ex_target``, which is both the resteer address and the taken
    target, so it serves a branch that was taken against its prediction. A
    folded branch that fell through is sent as a resteer to its PC + 4 and a
-   separate update. The counter table takes one
-   update every two cycles and holds four waiting updates, so updates at
-   most one every two cycles are never dropped. When more arrive, the oldest
-   waiting update is dropped. Updates change only predictions, never which
-   instructions reach decode.
+   separate update. The counter table takes one update every two cycles and
+   holds four waiting updates, so no counter step is lost while updates come
+   at most one every two cycles. When more arrive, the counter step of the
+   oldest waiting update is dropped, and its TAC write is still made.
+   Updates change only predictions, never which instructions reach decode.
 
 Configuration (kind 3)
    ``ex_op`` selects the operation:
@@ -606,7 +606,8 @@ Requests that meet
    * - branch update for a stopped thread
      - trains as for a running one
    * - more updates than the counter table can take
-     - the oldest waiting update is dropped
+     - the counter step of the oldest waiting update is dropped, and its TAC
+       write is still made
    * - resteer or stop of a thread whose fault is set or offered, or in
        the cycle in which its refill fails
      - the resteer or stop wins: the fault is cleared or never set, an
