@@ -456,7 +456,9 @@ line. A group that hits is a use of its line in the cycle in which its tags
 are compared, two cycles after the group starts, even when a fold, resteer
 or stop of its thread discards it in that cycle. A group that its thread
 discards earlier (by a fold, a miss, a resteer or a stop) leaves the order
-of its set unchanged, and so does a group that misses. Refill, tag and
+of its set unchanged, and so does a group that misses. A group that misses
+in the cycle in which a resteer or stop of its thread arrives may still
+request its line. Refill, tag and
 invalidate writes take a cycle in which no group starts. A write that asks
 for a slot takes the first cycle in which no thread restarts and no thread is
 eligible to fetch, so in its first 4 cycles of waiting it delays no fetch.
