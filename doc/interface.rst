@@ -482,8 +482,9 @@ is misplaced as well.
 
 After ``rst_n`` is released the unit clears every tag and TAC entry and sets
 every counter to 1 (weakly not taken), in 1,024 cycles. After each
-invalidate it clears every tag, in 256 cycles. Until a clear ends every lookup
-misses, TAC entries are ignored and refills wait; ``ex_`` packets are still
+invalidate it clears every tag, in 256 cycles. An invalidate that arrives
+while a clear runs or waits for a refill is absorbed by that clear. Until a
+clear ends every lookup misses, TAC entries are ignored and refills wait; ``ex_`` packets are still
 taken, but branch updates that meet the clear after ``rst_n`` are dropped. An
 invalidate that arrives during a refill waits for the refill to end, although
 lookups miss from the cycle after it arrives.
