@@ -484,8 +484,10 @@ After ``rst_n`` is released the unit clears every tag and TAC entry and sets
 every counter to 1 (weakly not taken), in 1,024 cycles. After each
 invalidate it clears every tag, in 256 cycles. An invalidate that arrives
 while a clear runs or waits for a refill is absorbed by that clear. Until a
-clear ends every lookup misses, TAC entries are ignored and refills wait; ``ex_`` packets are still
-taken, but branch updates that meet the clear after ``rst_n`` are dropped. An
+clear ends every lookup misses, TAC entries are ignored and refills wait.
+``ex_`` packets are still taken, but whether a branch update that arrives
+during the clear after ``rst_n`` writes its TAC entry or steps its counter is
+free. An
 invalidate that arrives during a refill waits for the refill to end, although
 lookups miss from the cycle after it arrives.
 
