@@ -487,9 +487,10 @@ while a clear runs or waits for a refill is absorbed by that clear. Until a
 clear ends every lookup misses, TAC entries are ignored and refills wait.
 ``ex_`` packets are still taken, but whether a branch update that arrives
 during the clear after ``rst_n`` writes its TAC entry or steps its counter is
-free. An
-invalidate that arrives during a refill waits for the refill to end, although
-lookups miss from the cycle after it arrives.
+free. An invalidate that arrives during a refill waits for the refill to end.
+Whether it waits or not, every group that starts from the cycle after the
+invalidate arrives misses, and a group that starts in the invalidate's cycle
+or before can still hit.
 
 Fetch errors
 ~~~~~~~~~~~~
