@@ -244,8 +244,8 @@ Either reset may be asserted alone, at any time and for any length, and no
 order between them is needed. While a reset is low, no port behind it takes
 or offers a transfer. After ``rst_n`` is released each thread is stopped
 until execute resteers it, and execute may send packets from the first
-cycle. The block then clears its tags and target-address cache for 512
-cycles, during which all fetches miss and refills wait.
+cycle. The block then clears its tags, target-address cache and branch
+counters, in 1,024 cycles, during which all fetches miss and refills wait.
 
 .. list-table:: One domain in reset
    :header-rows: 1
