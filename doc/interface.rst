@@ -118,8 +118,8 @@ Every port except ``axi_clk``, ``axi_rst_n`` and ``m_axi_*`` is in the
    * - ``dec_hist0``, ``dec_hist1``
      - out
      - 4
-     - history of the target-address cache entry that matched this
-       instruction's slot, else 0
+     - history of the target-address cache entry when ``dec_hit`` is 1,
+       else 0
    * - ``dec_ras0``, ``dec_ras1``
      - out
      - 4
@@ -132,7 +132,9 @@ Every port except ``axi_clk``, ``axi_rst_n`` and ``m_axi_*`` is in the
      - out
      - 1
      - the target-address cache held an entry for this instruction's slot
-       whose type matches the opcode there
+       whose type matches the instruction there (see Branch records and
+       folding). A return counts only while its thread's return-stack top
+       has been written since ``rst_n``
    * - ``dec_br_valid``
      - out
      - 1
@@ -140,8 +142,8 @@ Every port except ``axi_clk``, ``axi_rst_n`` and ``m_axi_*`` is in the
    * - ``dec_br_pos``
      - out
      - 2
-     - where the folded branch stands: 0 before slot 0, 1 between slot 0
-       and slot 1, 2 after the last valid slot
+     - where the folded branch stands: 0 before slot 0 and for a record
+       alone, 1 between two valid slots, 2 after the last valid slot
    * - ``dec_br_pc``
      - out
      - 30
@@ -346,7 +348,8 @@ Branch records and folding
 Each fetch group has at most one prediction, that of the first branch that
 the target-address cache (TAC) holds for the group's address at or after the
 slot where fetch entered it. The unit folds that branch when the
-instruction in its slot has the opcode that the TAC entry states and:
+instruction in its slot has the type that the TAC entry states (type 2 a
+``jalr`` that is not a return, type 3 a return) and:
 
 * a conditional branch: its counter predicts taken;
 * ``jal`` and other ``jalr``: always, to the TAC's target;
@@ -369,8 +372,9 @@ two. Execute resteers when they differ.
 Execute return port
 -------------------
 
-The port takes one packet in every cycle with ``ex_valid`` = 1, from the first
-cycle after ``rst_n`` is released. Packets during ``rst_n`` are ignored.
+The port takes one packet in every cycle with ``ex_valid`` = 1. The first
+rising edge of ``clk`` at which ``rst_n`` is high takes a packet, and packets
+during ``rst_n`` are ignored.
 
 Resteer (kind 0 or 2)
    In the cycle it arrives (cycle 0), the thread's queues, its decode offer
@@ -394,11 +398,11 @@ Branch update (kind 1 or 2)
    address, ``ex_target``, which is both the resteer address and the taken
    target, so it serves a branch that was taken against its prediction. A
    folded branch that fell through is sent as a resteer to its PC + 4 and a
-   separate update. The counter table takes one
-   update every two cycles and holds four waiting updates, so updates at
-   most one every two cycles are never dropped. When more arrive, the oldest
-   waiting update is dropped. Updates change only predictions, never which
-   instructions reach decode.
+   separate update. The counter table takes one update every two cycles and
+   holds four waiting updates, so no counter step is lost while updates come
+   at most one every two cycles. When more arrive, the counter step of the
+   oldest waiting update is dropped, and its TAC write is still made.
+   Updates change only predictions, never which instructions reach decode.
 
 Configuration (kind 3)
    ``ex_op`` selects the operation:
@@ -452,7 +456,9 @@ line. A group that hits is a use of its line in the cycle in which its tags
 are compared, two cycles after the group starts, even when a fold, resteer
 or stop of its thread discards it in that cycle. A group that its thread
 discards earlier (by a fold, a miss, a resteer or a stop) leaves the order
-of its set unchanged, and so does a group that misses. Refill, tag and
+of its set unchanged, and so does a group that misses. A group that misses
+in the cycle in which a resteer or stop of its thread arrives may still
+request its line. Refill, tag and
 invalidate writes take a cycle in which no group starts. A write that asks
 for a slot takes the first cycle in which no thread restarts and no thread is
 eligible to fetch, so in its first 4 cycles of waiting it delays no fetch.
@@ -476,11 +482,15 @@ is misplaced as well.
 
 After ``rst_n`` is released the unit clears every tag and TAC entry and sets
 every counter to 1 (weakly not taken), in 1,024 cycles. After each
-invalidate it clears every tag, in 256 cycles. Until a clear ends every lookup
-misses, TAC entries are ignored and refills wait; ``ex_`` packets are still
-taken, but branch updates that meet the clear after ``rst_n`` are dropped. An
-invalidate that arrives during a refill waits for the refill to end, although
-lookups miss from the cycle after it arrives.
+invalidate it clears every tag, in 256 cycles. An invalidate that arrives
+while a clear runs or waits for a refill is absorbed by that clear. Until a
+clear ends every lookup misses, TAC entries are ignored and refills wait.
+``ex_`` packets are still taken, but whether a branch update that arrives
+during the clear after ``rst_n`` writes its TAC entry or steps its counter is
+free. An invalidate that arrives during a refill waits for the refill to end.
+Whether it waits or not, every group that starts from the cycle after the
+invalidate arrives misses, and a group that starts in the invalidate's cycle
+or before can still hit.
 
 Fetch errors
 ~~~~~~~~~~~~
@@ -602,7 +612,8 @@ Requests that meet
    * - branch update for a stopped thread
      - trains as for a running one
    * - more updates than the counter table can take
-     - the oldest waiting update is dropped
+     - the counter step of the oldest waiting update is dropped, and its TAC
+       write is still made
    * - resteer or stop of a thread whose fault is set or offered, or in
        the cycle in which its refill fails
      - the resteer or stop wins: the fault is cleared or never set, an
