@@ -16,8 +16,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
 # The SRAM views cap address and mask slew at 0.04 ns, past their own tables and
 # past any cell of the kit at the slow corner. The design limit is the cells' own
-# 1.5 ns, and the memories' other pins keep the 0.5 ns of their views. A design-wide
-# 0.5 ns put a third more cell area into repeaters on nets that timing does not need.
+# 1.5 ns. A design-wide 0.5 ns put a third more cell area into repeaters on nets
+# that timing does not need. The memories' data, select and write-enable inputs
+# keep the 0.5 ns of their views, which the run-time copies of the views state on
+# each pin, because the timer takes no slew limit on a pin from constraints.
 set_max_transition 1.5 [current_design]
 
 # Port delays count from the mean clock arrival at the registers.

@@ -33,6 +33,7 @@ verdict() {
 
 # The sign-off configuration names the run-time copies of the memory views.
 step kit make kit
+step memory-pins make check-memory-pins
 step function verdict --only lock,design,bench,coverage,mutants --out "$out/function"
 step synthesis make synth
 step layout make gds report

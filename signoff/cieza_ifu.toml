@@ -13,18 +13,22 @@ def = "$layout_def"
 gds = "$layout_gds"
 
 # The layout's copies of the memory abstracts, which give each input pin a gate
-# area, so that the antenna check sees the nets into the memories.
+# area, so that the antenna check sees the nets into the memories, and copies of
+# the timing views that hold the data, select and write-enable inputs to 0.5 ns.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/kit/signoff/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "build/kit/signoff/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lib = "build/kit/signoff/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib"
 
 [[mode]]
 name = "func"

@@ -9,9 +9,24 @@ SCAN_ORDER := $(LAYOUT)/reports/scan_chains.txt
 EXPECT_FAILURE := tests/cases/checks/expect_failure.sh
 
 .PHONY: checks check-scan-shift check-reset check-clocks check-clocks-routed check-targets \
-	checks-bad-inputs
+	check-memory-pins checks-bad-inputs
 
-checks: check-scan-shift check-reset check-clocks check-targets
+checks: check-memory-pins check-scan-shift check-reset check-clocks check-targets
+
+STA ?= sta
+KIT_ORIGINAL_LIBS := $(foreach macro,$(KIT_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+
+# Slew limits of the memories' inputs in the layout's and sign-off's copies
+check-memory-pins: scripts/checks/memory_pin_limits.tcl $(KIT_SRAM_LIBS) $(KIT_SIGNOFF_LIBS)
+	@mkdir -p $(CHECKS)/memory_pins
+	CHECK_LIBS="$(KIT_SRAM_LIBS)" CHECK_DIR=$(CHECKS)/memory_pins/layout $(STA) -no_splash -exit \
+		scripts/checks/memory_pin_limits.tcl > $(CHECKS)/memory_pins/layout.log 2>&1 \
+		|| { tail -n 20 $(CHECKS)/memory_pins/layout.log; exit 1; }
+	@grep -E '^memory pin limits' $(CHECKS)/memory_pins/layout.log
+	CHECK_LIBS="$(KIT_SIGNOFF_LIBS)" CHECK_ADDRESS_LIMIT=1 CHECK_DIR=$(CHECKS)/memory_pins/signoff $(STA) -no_splash \
+		-exit scripts/checks/memory_pin_limits.tcl > $(CHECKS)/memory_pins/signoff.log 2>&1 \
+		|| { tail -n 20 $(CHECKS)/memory_pins/signoff.log; exit 1; }
+	@grep -E '^memory pin limits' $(CHECKS)/memory_pins/signoff.log
 
 # Stitched netlist, shifted through every chain in the four-state simulator
 $(SCAN_NETLIST): scripts/checks/write_netlist.tcl $(CHECK_SCAN_DB)
@@ -67,6 +82,9 @@ check-targets: scripts/checks/design_targets.tcl flow/settings.tcl $(CHECK_SCAN_
 
 # Each check once more on its bad input, where it must fail
 checks-bad-inputs: $(SCAN_NETLIST) $(SIM_MODELS) $(SYNTH_RTL) $(CHECK_SCAN_DB) $(CHECK_ROUTED_DB)
+	$(EXPECT_FAILURE) $(CHECKS)/bad/memory_pins.log 'din0\[[0-9]+\] has no limit under 1.0 ns' \
+		env CHECK_LIBS="$(KIT_ORIGINAL_LIBS)" CHECK_DIR=$(CHECKS)/bad/memory_pins $(STA) -no_splash -exit \
+		scripts/checks/memory_pin_limits.tcl
 	$(PYTHON_EXE) tests/cases/checks/scan_bad_netlist.py --netlist $(SCAN_NETLIST) \
 		--chains $(SCAN_ORDER) --mode cut --out $(CHECKS)/bad/cut/cieza_ifu.v
 	$(EXPECT_FAILURE) $(CHECKS)/bad/cut.log '^FAIL scan shift: 1 of 8 chains' \
