@@ -108,8 +108,9 @@ if {$violations > 0} {
 }
 
 # Sign-off's extraction read 1.603 ns at one input of layout L16 where this
-# stage read under the Liberty's 1.5 ns, so the routed repairs keep a margin.
-set_max_transition 1.35 [current_design]
+# stage read under the Liberty's 1.5 ns, and 0.536 ns at a memory's data input
+# held to 0.5 ns, so the routed repairs keep a margin of a tenth on every limit.
+set slew_margin 10
 
 timed_extraction $rcx_file $report_dir/$stage.spef
 report_worst_slack -max -digits 3
@@ -121,7 +122,7 @@ set before [net_pins $block]
 # global routing: here it resized 26,366 cells, and the 13,683 nets routed
 # again left setup 0.7 ns worse and 515 antenna faults.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 release_strays $block
 detailed_placement
@@ -220,7 +221,7 @@ if {[llength $stacked] > 0} {
   set before [net_pins $block]
   global_route -start_incremental
   remove_buffers {*}$stacked
-  repair_design
+  repair_design -slew_margin $slew_margin
   detailed_placement
   check_placement -verbose
   set after [net_pins $block]
