@@ -119,6 +119,7 @@ module cieza_ifu
   logic                      f2_hit;
   logic                      f2_miss;
   logic                      miss_wait;
+  logic                      miss_turn;
   logic [3:0][31:0]          f2_instr;
   logic                      branch_hit;
   logic [1:0]                branch_slot;
@@ -248,7 +249,10 @@ module cieza_ifu
     .f2_hit          (f2_hit),
     .f2_miss         (f2_miss),
     .miss_wait       (miss_wait),
+    .miss_valid      (miss_valid),
     .f2_pc           (f2_pc),
+    .miss_turn       (miss_turn),
+    .refill_ready    (refill_ready),
     .refill_done     (refill_done),
     .refill_fault    (refill_fault),
     .refill_line     (refill_line),
@@ -295,6 +299,7 @@ module cieza_ifu
     .ras_pointer      (ras_pointer),
     .refill_ready     (refill_ready),
     .refill_done      (refill_done),
+    .miss_turn        (miss_turn),
     .miss_valid       (miss_valid),
     .miss_line        (miss_line),
     .miss_way         (miss_way),

@@ -1,4 +1,4 @@
-// F0 thread select and fetch pipeline control
+// F0 thread select, refill order and fetch pipeline control
 //
 // Each thread keeps its fetch address, which steps to the next group after
 // every F0, so one thread alone can start a group each cycle. A thread is
@@ -29,9 +29,12 @@ module ifu_fetch
   input  logic                      f2_hit,
   input  logic                      f2_miss,
   input  logic                      miss_wait,
+  input  logic                      miss_valid,
   input  logic [PC_W-1:0]           f2_pc,
+  output logic                      miss_turn,
 
   // memory side
+  input  logic                      refill_ready,
   input  logic                      refill_done,
   input  logic                      refill_fault,
   input  logic [LINE_W-1:0]         refill_line,
@@ -70,11 +73,17 @@ module ifu_fetch
   logic [THREADS-1:0]           faulted;
   logic [THREADS-1:0][PC_W-1:0] fetch_pc;
   logic [THREADS-1:0]           rr_mask;
+  logic [THREADS-1:0]           miss_queued;
 
   logic [THREADS-1:0]           fold_kill;
   logic [THREADS-1:0]           miss_kill;
   logic [THREADS-1:0]           kill;
   logic [THREADS-1:0]           line_match;
+  logic [THREADS-1:0]           miss_join;
+  logic [THREADS-1:0]           miss_leave;
+  logic [THREADS-1:0][THREADS-1:0] miss_older;
+  logic [THREADS-1:0]           miss_first;
+  logic [THREADS-1:0]           wait_release;
   logic [1:0][1:0][THREADS-1:0] eligible_by_case;
   logic [THREADS-1:0]           rr_mask_next;
   logic [1:0][1:0][THREADS-1:0] first_choice;
@@ -120,6 +129,49 @@ module ifu_fetch
   assign fault_set = waiting & line_match & {THREADS{refill_fault}};
   assign fetch_address = fetch_pc;
 
+  // Refill order. Threads whose groups miss take the refill in the order of
+  // their first miss. A thread joins when its group waits for a refill that
+  // it cannot take, and keeps its place through later misses until its
+  // group takes the refill or hits, or until a resteer or stop. A faulted
+  // thread leaves too, because it fetches nothing more until a resteer.
+  assign miss_leave = flush | fault_set | (f2_own & {THREADS{f2_hit || miss_valid}});
+  assign miss_join = f2_own & {THREADS{miss_wait && !miss_valid}} & ~miss_queued;
+
+  // One bit per pair of threads, written by whichever joins later, so that
+  // it holds the pair's order while both are queued. A join cancelled by a
+  // flush may still write it, which keeps the ex_ decode off these flops.
+  for (genvar t = 0; t < THREADS; t++) begin : g_order
+    assign miss_older[t][t] = 1'b0;
+    for (genvar u = 0; u < t; u++) begin : g_pair
+      logic earlier;
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          earlier <= 1'b0;
+        end else if (miss_join[t]) begin
+          earlier <= miss_queued[u];
+        end else if (miss_join[u]) begin
+          earlier <= !miss_queued[t];
+        end
+      end
+      assign miss_older[t][u] = earlier;
+      assign miss_older[u][t] = !earlier;
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      miss_first[t] = miss_queued[t] && !(|(miss_older[t] & miss_queued));
+    end
+  end
+
+  assign miss_turn = !(|miss_queued) || (|(f2_own & miss_first));
+
+  // A waiting thread fetches again when a refill ends, and the first in the
+  // order also whenever the refill is ready. Without that second term it
+  // could wait on with the refill idle, once the thread ahead of it has
+  // left the order on a hit.
+  assign wait_release = {THREADS{refill_done}} | (miss_first & {THREADS{refill_ready}});
+
   // kills of younger groups
   assign fold_kill = f3_own & {THREADS{fold}};
   assign miss_kill = f2_own & {THREADS{f2_miss}};
@@ -154,7 +206,7 @@ module ifu_fetch
         record_room[r] = record_base + 4'(flight) <= 4'(3 + r);
         record_room_fold[r] = record_base + 4'd1 <= 4'(3 + r);
       end
-      waiting_next = (f2_own[t] && miss_wait) || (waiting[t] && !refill_done);
+      waiting_next = (f2_own[t] && miss_wait) || (waiting[t] && !wait_release[t]);
       faulted_next = faulted[t] || fault_set[t];
       // by decode load (first index) and fold (second index)
       for (int l = 0; l < 2; l++) begin
@@ -248,6 +300,7 @@ module ifu_fetch
     if (!rst_n) begin
       running <= '0;
       waiting <= '0;
+      miss_queued <= '0;
       faulted <= '0;
       restart <= '0;
       fetch_pc <= '0;
@@ -255,7 +308,8 @@ module ifu_fetch
       rr_grant <= '0;
     end else begin
       running <= (running | resteer) & ~stop;
-      waiting <= ~flush & ((f2_own & {THREADS{miss_wait}}) | (waiting & ~{THREADS{refill_done}}));
+      waiting <= ~flush & ((f2_own & {THREADS{miss_wait}}) | (waiting & ~wait_release));
+      miss_queued <= (miss_queued | miss_join) & ~miss_leave;
       faulted <= ~flush & (faulted | fault_set);
       restart <= resteer;
       fetch_pc <= next_pc;

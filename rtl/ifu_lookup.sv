@@ -40,6 +40,7 @@ module ifu_lookup
   // memory side
   input  logic                  refill_ready,
   input  logic                  refill_done,
+  input  logic                  miss_turn,
   output logic                  miss_valid,
   output logic [LINE_W-1:0]     miss_line,
   output logic                  miss_way,
@@ -147,10 +148,12 @@ module ifu_lookup
   assign f2_hit = (|f2_own) && lookup_hit;
   assign f2_miss = (|f2_own) && !lookup_hit;
 
-  // miss policy
+  // Miss policy. A miss also waits while the refill is idle but another
+  // thread is ahead in the refill order. The turn comes from flops, so it
+  // adds one gate to miss_valid.
   assign replay = f2_stale || refill_done || (fold_candidate && (|(f2_own & f3_own)));
   assign miss_wait = f2_miss && !replay;
-  assign miss_valid = miss_wait && refill_ready;
+  assign miss_valid = miss_wait && refill_ready && miss_turn;
   assign miss_line = f2_pc[PC_W-1:3];
 
   // victim: invalid way, else unlocked way, else least recently used
