@@ -102,6 +102,7 @@ set control_registers {
   u_fetch.f?_own*
   u_fetch.running*
   u_fetch.waiting*
+  u_fetch.miss_queued*
   u_fetch.restart*
   u_fetch.eligible*
   u_fetch.rr_grant*
