@@ -313,6 +313,10 @@ The unit chooses the thread of each transfer in this order:
    errors), whatever they have queued;
 3. round-robin among threads with one instruction or a record queued.
 
+A class 1 transfer leaves the round-robin of classes 2 and 3 where it was, so
+the next transfer of those classes goes to the thread that would have come
+next without it.
+
 For the transfer right after one of its own, a thread whose fault is set or
 whose record queue is full may rank by its queue instead of in class 2. A
 thread whose record queue is full cannot fetch until decode takes a record,
@@ -448,6 +452,20 @@ waits until the line is written, then fetches the group again. The unit
 refills one line at a time: a thread that misses while another line is being
 refilled waits for that refill to end and then fetches again, so two threads
 that miss on one line are served by one refill.
+
+Threads whose groups miss take the refill in the order in which they first
+missed. A thread keeps its place through later misses of the same fetch, and
+leaves the order when its group takes the refill or hits, or on a resteer,
+stop or fetch fault of the thread. While any thread is in the order, only the
+first one's group may start a refill. The line of a thread whose group misses
+is therefore requested after at most THREADS refills of other lines have
+started, counting the one in progress when it missed. A clear or an AXI reset
+holds every refill until it ends, and a thread whose burst leaves its line
+invalid, or whose refill an AXI reset abandons, misses again and joins the
+order behind the threads then in it. For example, when thread 5 misses
+during a refill for thread 1, with threads 2 and 3 in the order, thread 5's
+line is requested once the refills for threads 1, 2 and 3 have started,
+whatever the other threads fetch meanwhile.
 
 A line is replaced in the way that is invalid, else in the unlocked way, else
 in the least recently used way. Its tag is written invalid together with the
