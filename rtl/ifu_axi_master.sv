@@ -1,5 +1,7 @@
 // AXI side of refill: read requests out on AR, beats into the crossing FIFO.
-// The AR register and the burst counts are reset by axi_rst_n alone, because a
+// Every burst is taken as the four beats that m_axi_arlen asks for, whatever
+// m_axi_rlast says, so a misplaced last beat cannot shift the count. The AR
+// register and the burst counts are reset by axi_rst_n alone, because a
 // presented request must stay until accepted. While the core is in reset, and
 // afterwards until every burst that was issued or presented before has ended,
 // beats are accepted and dropped.
@@ -36,6 +38,7 @@ module ifu_axi_master (
   logic        live;
   logic        beat_accept;
   logic        burst_end;
+  logic [1:0]  beat_index;
   logic [2:0]  outstanding;
   logic [2:0]  outstanding_next;
   logic [2:0]  stale_bursts;
@@ -68,8 +71,18 @@ module ifu_axi_master (
   assign m_axi_arprot = 3'b100;
 
   // burst counts
+  // Bursts return in order on one ID, so a running count of accepted beats
+  // finds each burst's fourth beat.
   assign beat_accept = m_axi_rvalid && m_axi_rready;
-  assign burst_end = beat_accept && m_axi_rlast;
+  assign burst_end = beat_accept && beat_index == 2'd3;
+
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      beat_index <= '0;
+    end else if (beat_accept) begin
+      beat_index <= beat_index + 2'd1;
+    end
+  end
 
   always_comb begin
     outstanding_next = outstanding;

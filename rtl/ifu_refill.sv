@@ -168,7 +168,7 @@ module ifu_refill (
 
   assign refill_wants_slot = beats_ready && axi_up;
   assign beat_write = refill_wants_slot && wr_grant;
-  assign refill_tag_wants = refill_wants_slot && (beat_count == 2'd0 || stage_last);
+  assign refill_tag_wants = refill_wants_slot && (beat_count == 2'd0 || beat_count == 2'd3);
   assign refill_tag_write = refill_tag_wants && wr_grant;
   assign line_good = stage_last && beat_count == 2'd3 && !beat_error_seen && !stage_error;
   assign refill_tag_word = line_good ? {1'b1, 1'b0, 11'b0, refill_tag} : 32'b0;
@@ -185,10 +185,10 @@ module ifu_refill (
   // the F0 select sees it from flops. These terms follow the state machine
   // below.
   assign beats_next = axi_up && ((refill_state == REFILL_REQUEST && request_push)
-                              || (refill_state == REFILL_BEATS && !(beat_write && stage_last)));
+                              || (refill_state == REFILL_BEATS && !(beat_write && beat_count == 2'd3)));
   assign owning_next = axi_up && ((refill_state == REFILL_DECIDE && !line_present)
                                || refill_state == REFILL_REQUEST
-                               || (refill_state == REFILL_BEATS && !(beat_write && stage_last)));
+                               || (refill_state == REFILL_BEATS && !(beat_write && beat_count == 2'd3)));
   assign checking_next = axi_up && ((refill_state == REFILL_IDLE && miss_valid && refill_ready)
                                  || refill_state == REFILL_CHECK);
 
@@ -265,12 +265,14 @@ module ifu_refill (
             refill_state <= REFILL_BEATS;
           end
         end
+        // The burst is the four beats of the request. A last flag on an
+        // earlier beat only spoils the line, as a missing one does.
         REFILL_BEATS: begin
           if (beat_write) begin
             beat_count <= beat_count + 2'd1;
-            beat_error_seen <= beat_error_seen || stage_error || (beat_count == 2'd3 && !stage_last);
+            beat_error_seen <= beat_error_seen || stage_error || (beat_count != 2'd3 && stage_last);
             response_error <= response_error || stage_error;
-            if (stage_last) begin
+            if (beat_count == 2'd3) begin
               refill_state <= REFILL_SETTLE;
             end
           end
