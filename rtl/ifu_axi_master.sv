@@ -2,9 +2,9 @@
 // Every burst is taken as the four beats that m_axi_arlen asks for, whatever
 // m_axi_rlast says, so a misplaced last beat cannot shift the count. The AR
 // register and the burst counts are reset by axi_rst_n alone, because a
-// presented request must stay until accepted. While the core is in reset, and
-// afterwards until every burst that was issued or presented before has ended,
-// beats are accepted and dropped.
+// presented request must stay until accepted. While the core side of the
+// crossing is down, and afterwards until every burst that was issued or
+// presented before has ended, beats are accepted and dropped.
 module ifu_axi_master (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
@@ -93,7 +93,7 @@ module ifu_axi_master (
     end
   end
 
-  // Every burst issued or presented while the core is in reset belongs to a
+  // Every burst issued or presented while the core side is down belongs to a
   // refill that no longer exists.
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin

@@ -127,8 +127,20 @@ module ifu_memory #(
   assign lock_valid = configure && (packet_op == OP_LOCK || packet_op == OP_UNLOCK);
 
   // resets across the crossing
+  // A reset of one side reaches the other through a bridge and clears that
+  // side in step with its own clock. Neither side leaves its clear before it
+  // has seen the other side's clear since its own reset, so that after a
+  // short pulse neither side runs against the other side's old pointers.
   logic axi_seen_rst_n;
   logic core_seen_rst_n;
+  logic core_clear;
+  logic core_clear_next;
+  logic core_peer_cleared;
+  logic axi_clear_seen;
+  logic axi_clear;
+  logic axi_clear_next;
+  logic axi_peer_cleared;
+  logic core_clear_seen;
   logic axi_up;
   logic core_up;
   logic core_fifo_rst_n;
@@ -136,35 +148,68 @@ module ifu_memory #(
 
   ifu_reset_bridge u_axi_reset_bridge (
     .clk           (clk),
+    .rst_n         (rst_n),
     .foreign_rst_n (axi_rst_n),
     .seen_rst_n    (axi_seen_rst_n)
   );
 
   ifu_reset_bridge u_core_reset_bridge (
     .clk           (axi_clk),
+    .rst_n         (axi_rst_n),
     .foreign_rst_n (rst_n),
     .seen_rst_n    (core_seen_rst_n)
   );
 
-  ifu_sync u_axi_up_sync (
+  ifu_sync u_axi_clear_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (axi_seen_rst_n),
-    .q     (axi_up)
+    .clear (1'b0),
+    .d     (axi_clear),
+    .q     (axi_clear_seen)
   );
 
-  ifu_sync u_core_up_sync (
+  ifu_sync u_core_clear_sync (
     .clk   (axi_clk),
     .rst_n (axi_rst_n),
-    .d     (core_seen_rst_n),
-    .q     (core_up)
+    .clear (1'b0),
+    .d     (core_clear),
+    .q     (core_clear_seen)
   );
 
-  // Each side of both FIFOs is cleared by either reset, so that a reset of
-  // one domain alone leaves no stale pointer. In test mode the bridges are
-  // on the scan chains, so only the side's own reset pin clears it.
-  assign core_fifo_rst_n = test_mode ? rst_n : rst_n && axi_seen_rst_n;
-  assign axi_fifo_rst_n = test_mode ? axi_rst_n : axi_rst_n && core_seen_rst_n;
+  // core side
+  assign core_clear_next = !axi_seen_rst_n || (core_clear && !core_peer_cleared);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_clear <= 1'b1;
+      core_peer_cleared <= 1'b0;
+    end else begin
+      core_clear <= core_clear_next;
+      core_peer_cleared <= core_peer_cleared || axi_clear_seen;
+    end
+  end
+
+  // AXI side
+  assign axi_clear_next = !core_seen_rst_n || (axi_clear && !axi_peer_cleared);
+
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      axi_clear <= 1'b1;
+      axi_peer_cleared <= 1'b0;
+    end else begin
+      axi_clear <= axi_clear_next;
+      axi_peer_cleared <= axi_peer_cleared || core_clear_seen;
+    end
+  end
+
+  // The clears act at every edge at which the next clear state is high, so
+  // that a clear state seen on the other side means zeroed pointers. The AXI
+  // side counts the core as down from the same cycle, which keeps
+  // m_axi_rready high while its FIFO side is held full.
+  assign core_fifo_rst_n = !core_clear_next;
+  assign axi_fifo_rst_n = !axi_clear_next;
+  assign axi_up = !core_clear;
+  assign core_up = axi_fifo_rst_n;
 
   // crossing FIFOs
   logic        request_push;
@@ -186,12 +231,14 @@ module ifu_memory #(
     .DEPTH (2)
   ) u_request_fifo (
     .write_clk    (clk),
-    .write_rst_n  (core_fifo_rst_n),
+    .write_rst_n  (rst_n),
+    .write_clear  (!core_fifo_rst_n),
     .write_enable (request_push),
     .write_data   (request_line),
     .write_full   (request_full),
     .read_clk     (axi_clk),
-    .read_rst_n   (axi_fifo_rst_n),
+    .read_rst_n   (axi_rst_n),
+    .read_clear   (!axi_fifo_rst_n),
     .read_enable  (request_pop),
     .read_valid   (request_valid),
     .read_data    (request_line_axi)
@@ -202,12 +249,14 @@ module ifu_memory #(
     .DEPTH (4)
   ) u_beat_fifo (
     .write_clk    (axi_clk),
-    .write_rst_n  (axi_fifo_rst_n),
+    .write_rst_n  (axi_rst_n),
+    .write_clear  (!axi_fifo_rst_n),
     .write_enable (beat_push),
     .write_data   (beat_word),
     .write_full   (beat_full),
     .read_clk     (clk),
-    .read_rst_n   (core_fifo_rst_n),
+    .read_rst_n   (rst_n),
+    .read_clear   (!core_fifo_rst_n),
     .read_enable  (beat_pop),
     .read_valid   (beat_valid),
     .read_data    (beat_word_core)
@@ -216,7 +265,7 @@ module ifu_memory #(
   // AXI side
   logic unused_inputs;
 
-  assign unused_inputs = &{1'b0, m_axi_rid, ex_hist[3]};
+  assign unused_inputs = &{1'b0, m_axi_rid, ex_hist[3], test_mode};
 
   ifu_axi_master u_axi_master (
     .axi_clk       (axi_clk),
@@ -253,7 +302,7 @@ module ifu_memory #(
   ifu_refill u_refill (
     .clk              (clk),
     .rst_n            (rst_n),
-    .beat_rst_n       (core_fifo_rst_n),
+    .beat_clear_n     (core_fifo_rst_n),
     .axi_up           (axi_up),
     .invalidate       (invalidate),
     .lock_valid       (lock_valid),

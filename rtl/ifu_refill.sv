@@ -9,7 +9,7 @@
 module ifu_refill (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        beat_rst_n,
+  input  logic        beat_clear_n,
   input  logic        axi_up,
   input  logic        invalidate,
   input  logic        lock_valid,
@@ -192,8 +192,11 @@ module ifu_refill (
   assign checking_next = axi_up && ((refill_state == REFILL_IDLE && miss_valid && refill_ready)
                                  || refill_state == REFILL_CHECK);
 
-  always_ff @(posedge clk or negedge beat_rst_n) begin
-    if (!beat_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      beats_ready <= 1'b0;
+    end else if (!beat_clear_n) begin
       stage_valid <= 1'b0;
       beats_ready <= 1'b0;
     end else begin
