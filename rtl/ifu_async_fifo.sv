@@ -1,6 +1,7 @@
 // Gray-pointer FIFO between two asynchronous clocks. Each side has its own
-// reset pin and a synchronous clear, which zeroes that side's pointer and
-// synchronizer and holds the side (full or empty) for as long as it is high.
+// reset pin and a synchronous clear, which zeroes that side's pointer at once
+// and its synchronizer within two edges, and holds the side (full or empty)
+// for as long as it is high.
 // The pointers cross through three flops, one more than usual, so that a
 // pointer that the other side's reset zeroes between edges is never acted on
 // before the clear that follows it has reached this side.

@@ -177,15 +177,19 @@ module ifu_memory #(
   );
 
   // core side
+  // axi_up is the inverse of core_clear in a flop of its own, because it
+  // starts the write request that the F0 select waits for.
   assign core_clear_next = !axi_seen_rst_n || (core_clear && !core_peer_cleared);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_clear <= 1'b1;
       core_peer_cleared <= 1'b0;
+      axi_up <= 1'b0;
     end else begin
       core_clear <= core_clear_next;
       core_peer_cleared <= core_peer_cleared || axi_clear_seen;
+      axi_up <= !core_clear_next;
     end
   end
 
@@ -203,12 +207,12 @@ module ifu_memory #(
   end
 
   // The clears act at every edge at which the next clear state is high, so
-  // that a clear state seen on the other side means zeroed pointers. The AXI
-  // side counts the core as down from the same cycle, which keeps
-  // m_axi_rready high while its FIFO side is held full.
+  // that a clear state seen on the other side means zeroed pointers. Each
+  // clear lasts two edges at least, as the bridge output does, which the
+  // pointer synchronizers need. The AXI side counts the core as down from the
+  // same cycle, which keeps m_axi_rready high while its FIFO side is held full.
   assign core_fifo_rst_n = !core_clear_next;
   assign axi_fifo_rst_n = !axi_clear_next;
-  assign axi_up = !core_clear;
   assign core_up = axi_fifo_rst_n;
 
   // crossing FIFOs

@@ -13,22 +13,20 @@ module ifu_sync #(
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] later [STAGES-1];
 
+  // The second stage takes the first stage's output with no gate between, as
+  // the scan flow expects, so it is not cleared. A clear of two edges or more
+  // still leaves every stage at zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= '0;
       for (int i = 0; i < STAGES - 1; i++) begin
         later[i] <= '0;
       end
-    end else if (clear) begin
-      stage1 <= '0;
-      for (int i = 0; i < STAGES - 1; i++) begin
-        later[i] <= '0;
-      end
     end else begin
-      stage1 <= d;
+      stage1 <= clear ? '0 : d;
       later[0] <= stage1;
       for (int i = 1; i < STAGES - 1; i++) begin
-        later[i] <= later[i-1];
+        later[i] <= clear ? '0 : later[i-1];
       end
     end
   end
