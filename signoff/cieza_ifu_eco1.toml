@@ -112,21 +112,27 @@ reason = "a TAC entry keeps the three newest outcomes of the returned history wi
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_memory.u_beat_fifo.read_gray", "u_memory.u_beat_fifo.write_gray", "u_memory.u_request_fifo.read_gray", "u_memory.u_request_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers, which change one bit per clock"
+stages = 3
+gated_by = ["u_memory.core_clear", "u_memory.core_peer_cleared", "u_memory.u_axi_reset_bridge.seen_rst_n",
+            "u_memory.axi_clear", "u_memory.axi_peer_cleared", "u_memory.u_core_reset_bridge.seen_rst_n"]
+reason = "Gray-coded FIFO pointers, which change one bit per clock, through three flops that the receiving side's own clear zeroes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_memory.core_clear", "u_memory.axi_clear"]
+reason = "each side's clear state, one register that the other side reads through two flops"
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
 from = ["rst_n"]
-to = ["u_memory.u_core_reset_bridge.seen_rst_n", "u_memory.u_core_reset_bridge.stage1"]
-reason = "the core reset reaches the AXI domain through a bridge that asserts at once and releases through two flops"
+to = ["u_memory.u_core_reset_bridge.stage1", "u_memory.u_core_reset_bridge.stage2"]
+reason = "the core reset reaches the AXI domain only at the first two flops of a bridge, which two plain flops of axi_clk follow"
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
 from = ["axi_rst_n"]
-to = ["u_memory.u_axi_reset_bridge.seen_rst_n", "u_memory.u_axi_reset_bridge.stage1"]
-reason = "the AXI reset reaches the core domain through a bridge that asserts at once and releases through two flops"
+to = ["u_memory.u_axi_reset_bridge.stage1", "u_memory.u_axi_reset_bridge.stage2"]
+reason = "the AXI reset reaches the core domain only at the first two flops of a bridge, which two plain flops of clk follow"
 
 [[crossing]]
 scheme = "qualified"
