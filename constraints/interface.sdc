@@ -72,10 +72,12 @@ set_output_delay {*}$axi_clock -max 4.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # crossings
-# The clocks meet only at the refill and request FIFOs and at the reset bridges, through
-# Gray pointers and two-flop synchronizers. Each crossing must arrive within one core
-# period, so that no more than one pointer bit is in flight at a synchronizer and a FIFO
-# word is settled before its pointer is seen on the other side.
+# The clocks meet only at the refill and request FIFOs and at the reset bridges. Gray
+# pointers cross through three flops and each side's clear register through two, the
+# FIFO words are read only behind their synchronized pointer, and each reset reaches the
+# other domain only at the first two flops of its bridge. Each crossing must arrive within
+# one core period, so that no more than one pointer bit is in flight at a synchronizer and
+# a FIFO word is settled before its pointer is seen on the other side.
 set_max_delay -ignore_clock_latency 9.615 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_max_delay -ignore_clock_latency 9.615 -from [get_clocks axi_clk] -to [get_clocks clk]
 # The clocks have no fixed phase, and a hold or removal check across them means nothing.
@@ -85,6 +87,8 @@ set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 # Each reset port also reaches the bridge of the other domain. Its input delay counts
 # from its own tree's mean arrival, which -ignore_clock_latency does not take back, so
 # the bound above would leave the reset tree less than a nanosecond. These two count
-# clock latency at both ends and give the tree one core period from the port.
+# clock latency at both ends and give the tree one core period from the port. That also
+# brings each bridge the reset within one period of the pointers that the reset zeroes,
+# which the pointers' third synchronizer flop allows for.
 set_max_delay 9.615 -from [get_ports rst_n] -to [get_clocks axi_clk]
 set_max_delay 9.615 -from [get_ports axi_rst_n] -to [get_clocks clk]
