@@ -277,7 +277,8 @@ Every port except ``axi_clk``, ``axi_rst_n`` and ``m_axi_*`` is in the
    * - ``m_axi_rlast``
      - in
      - 1
-     - last beat of the burst
+     - expected with the fourth beat of each burst; it does not end the
+       burst (see Fetch, cache and refill)
    * - ``m_axi_rid``
      - in
      - 1
@@ -492,11 +493,14 @@ group from cycle 7.
 The line is requested as one AXI4 burst of four 8-byte beats (INCR, from the
 line's first byte), and beat ``k`` carries the instructions at byte offsets
 ``8k`` and ``8k+4`` of the line. ``m_axi_rready`` is low while the unit's four
-beat buffer is full. A burst whose ``m_axi_rlast`` does not come with its
-fourth beat leaves the line invalid, and the waiting thread fetches the
-group again, which requests the line again. A burst with an error response
-is a fetch error instead, as described below, even when its ``m_axi_rlast``
-is misplaced as well.
+beat buffer is full. The unit counts the beats it accepts and takes every
+burst as exactly the four beats that ``m_axi_arlen`` = 3 asks for, whatever
+``m_axi_rlast`` says. A burst whose ``m_axi_rlast`` is missing on its fourth
+beat or present on an earlier one still ends on its fourth beat and leaves
+the line invalid, and the waiting thread fetches the group again, which
+requests the line again. An error response on any beat is a fetch error
+instead, reported after the fourth beat as described below, even when
+``m_axi_rlast`` is misplaced as well.
 
 After ``rst_n`` is released the unit clears every tag and TAC entry and sets
 every counter to 1 (weakly not taken), in 1,024 cycles. After each
@@ -571,9 +575,9 @@ that thread carries a fault of the old path, and a fault group after a
 resteer names only an address that the new path has fetched.
 
 The fault reaches decode within a bounded time. Take the ``axi_clk`` edge
-at which the burst's last beat is transferred (``m_axi_rvalid``,
-``m_axi_rready`` and ``m_axi_rlast`` high) and count the rising edges of
-``clk`` at the ports after it. Edges are counted at the ports, so the figures
+at which the burst's fourth beat is transferred (``m_axi_rvalid`` and
+``m_axi_rready`` high) and count the rising edges of ``clk`` at the ports
+after it. Edges are counted at the ports, so the figures
 hold for any phase of the two clocks and any difference in their insertion
 delays below one ``clk`` period. In the quiet case the thread has no older
 instruction or record left to offer, ``dec_ready`` is high, no other thread
@@ -585,11 +589,11 @@ edge between the 7th and the 10th. In every case it is 1 by the edge
 at the latest, where
 
 * n is the number of the thread's instructions and records that decode has
-  not yet taken at the last beat (at most 20),
+  not yet taken at the fourth beat (at most 20),
 * r and s are the resteers and the stops of other threads accepted from the
   burst's first beat on,
 * h is the number of cycles in which an offer is held with ``dec_ready`` low
-  from the last beat on.
+  from the fourth beat on.
 
 The terms come from the three things that can delay the fault. The burst's
 four beat writes each wait at most 4 cycles for a write slot, plus one for
@@ -640,7 +644,7 @@ Requests that meet
        from ``ex_target``, after a stop it stays stopped
    * - resteer of a thread into a line whose burst is in progress and fails
      - the thread misses, waits for that burst and takes its fault; when the
-       resteer comes after the burst's last beat, the thread may instead
+       resteer comes after the burst's fourth beat, the thread may instead
        request the line in a new burst (the order is free)
    * - two threads waiting for one line whose burst fails
      - both take the fault, and each gets its own fault group
@@ -676,7 +680,7 @@ group is offered after the release. While
    the reset stays and is offered as usual. A refill that the reset abandons
    sets no fault, even when a beat with an error response had arrived, and
    its waiting thread fetches again after the release. When the reset comes
-   between a failing burst's last beat and the end of its refill, either
+   between a failing burst's fourth beat and the end of its refill, either
    outcome can happen. As AXI4 defines, the reset
    also resets the fabric's side of the port, so no beat of a burst issued
    before it arrives afterwards.
