@@ -582,9 +582,9 @@ hold for any phase of the two clocks and any difference in their insertion
 delays below one ``clk`` period. In the quiet case the thread has no older
 instruction or record left to offer, ``dec_ready`` is high, no other thread
 is running and no packet arrives on ``ex_``. ``dec_fault`` is then 1 from an
-edge between the 7th and the 10th. In every case it is 1 by the edge
+edge between the 8th and the 11th. In every case it is 1 by the edge
 
-   10 + 16 + (n + 1) x THREADS + 3r + s + h
+   11 + 16 + (n + 1) x THREADS + 3r + s + h
 
 at the latest, where
 
@@ -604,7 +604,7 @@ threads come before each transfer of the faulted thread and before its fault
 group, apart from the first transfer of each thread restarting after a
 resteer. For example, with THREADS = 6, a thread that faults with one
 instruction left while every other thread runs and no packet arrives has its
-fault group offered by the 10 + 16 + 12 = 38th edge.
+fault group offered by the 11 + 16 + 12 = 39th edge.
 
 Requests that meet
 ------------------
@@ -689,8 +689,10 @@ group is offered after the release. While
    The AXI side keeps a presented request until ``m_axi_arready``, then takes
    and drops every beat of its outstanding bursts, and issues no new request
    until ``rst_n`` has risen. ``m_axi_rready`` is 1 at every edge of
-   ``axi_clk`` while ``rst_n`` is low, from the first edge after it falls,
-   whether or not a burst is outstanding. No beat of a burst that was
+   ``axi_clk`` while ``rst_n`` is low, from the fourth edge after it falls,
+   whether or not a burst is outstanding. At the first two edges, and at the
+   third when ``rst_n`` falls too close before the first to be taken at it,
+   it can be 0 while the unit's beat buffer is full. No beat of a burst that was
    outstanding when ``rst_n`` fell is written into a line, even after a pulse
    of ``rst_n`` so short that no edge of ``axi_clk`` falls within it, so the
    next miss of that line is served by one new burst. A resteer in the first
