@@ -196,10 +196,22 @@ after the falling edge, 0.34 to 0.53 ns after it in the typical view. Only
 typical views (1.80 V, 25 C) exist. Macro timing arcs are therefore derated by
 10% at all corners, and any figure that rests on a macro is an estimate.
 A read-data pin may drive at most 27.6 fF, which is why each capture flop
-sits beside its read port. The views also set a 0.04 ns transition limit on
-address and mask pins that no cell in the library meets. We drive these pins
-from buffers placed next to each macro, and the run records carry whatever
-transition figure remains.
+sits beside its read port.
+
+The design's transition limit is the cells' own 1.5 ns. The views set
+0.04 ns on the address and mask pins, which no cell in the library meets. We
+drive these pins from buffers placed next to each macro and hold them to the
+design's limit in layout, and the run records carry whatever transition
+figure remains. The data, select and write-enable inputs (``din0``,
+``csb0``, ``web0``, ``csb1``) are held to 0.5 ns, the limit of their views.
+The views give that limit only as a default, which the timer applies to
+output pins alone, and the timer takes no slew limit on a pin from the
+constraints. The run-time copies of the views (``scripts/kit_views.py``)
+therefore state ``max_transition`` 0.5 on each of those pins. The layout's
+copy, which repair reads, drops the 0.04 ns limit, and sign-off's copy keeps
+it for its own macro pin rule. ``make check-memory-pins`` reads the limit of
+every input pin back from the timer for both copies, and it fails on the
+kit's own views.
 
 Replacement is least recently used among the unlocked ways, with one bit per
 set in flops. A lock that would lock the last unlocked way of a set is
