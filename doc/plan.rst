@@ -219,10 +219,12 @@ refused, which leaves a victim for each miss. Refill, tag and invalidate
 writes use port 0 in a cycle in which no group starts, and a write that has
 waited 4 cycles outranks every thread except one restarting after a resteer. A
 refill writes the victim's tag invalid with its first beat and valid after its
-last, so no fetch sees a half-written line. A burst with an error response
-on any beat leaves the tag invalid, and the threads waiting for the line
-take a fetch fault instead of requesting it again, so a bad address never
-holds the AXI port. After ``rst_n`` and after each
+last, so no fetch sees a half-written line. Threads that miss while the
+refill is busy take it in the order of their first misses, which bounds how
+many refills of other lines a thread waits behind. A burst with an error
+response on any beat leaves the tag invalid, and the threads waiting for the
+line take a fetch fault instead of requesting it again, so a bad address
+never holds the AXI port. After ``rst_n`` and after each
 invalidate the tags are cleared (after ``rst_n`` the TAC as well), and lookups
 miss until the clear ends. A TAC or counter write that meets a read of the
 same word goes ahead, and the written word is forwarded into the read's
