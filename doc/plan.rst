@@ -378,23 +378,37 @@ cycle-level rules are in the *Cieza-IFU interface* (Resets).
      - Structure
    * - line requests
      - ``clk`` to ``axi_clk``
-     - Gray-pointer FIFO, 2 entries of 27 bits
+     - Gray-pointer FIFO, 2 entries of 27 bits, pointers through three flops
    * - refill beats
      - ``axi_clk`` to ``clk``
-     - Gray-pointer FIFO, 4 entries of 66 bits (data, last, error)
+     - Gray-pointer FIFO, 4 entries of 66 bits (data, last, error), pointers
+       through three flops
    * - each reset in the other domain
      - both
-     - ``ifu_reset_bridge``, asserted asynchronously, released by two local
-       flops, so that a pulse shorter than a local cycle is still seen
-   * - each side's "up" state
+     - ``ifu_reset_bridge``: two flops that the other domain's reset clears
+       at once, so that a pulse shorter than a local cycle is still seen,
+       then two plain flops of the local clock
+   * - each side's clear state (``core_clear``, ``axi_clear``)
      - both
      - ``ifu_sync``, two flops
 
-Each side of both FIFOs is cleared by either reset. A reset of one domain
-alone then leaves no stale pointer behind. Paths between the two clocks get a
-data-path-only maximum delay of one ``clk`` period (9.615 ns) instead of a
-false path, so that the bits of a Gray pointer arrive within one destination
-cycle of each other.
+Each side of the crossing has a clear register, ``core_clear`` on ``clk`` and
+``axi_clear`` on ``axi_clk``. The side's own reset sets it at once, and the
+bridge of the other domain's reset sets it in step with the local clock.
+While its next state is high, that side's half of both FIFOs and its pointer
+synchronizers are cleared synchronously and held full or empty, and on the
+core side so is the refill's beat stage. A side leaves its clear once its
+bridge shows no reset and it has seen, through two flops, the other side's
+clear register set since its own reset. After a reset of either domain, of
+any length, neither side therefore runs against the other side's old
+pointers. The Gray pointers cross through three flops rather than two, so
+that a pointer zeroed by the other side's reset is held off until the bridge
+has seen that reset. Apart from the bridges' first two flops, which are the
+reset crossing itself, no register is cleared by the other domain's reset.
+
+Paths between the two clocks get a data-path-only maximum delay of one
+``clk`` period (9.615 ns) instead of a false path, so that the bits of a Gray
+pointer arrive within one destination cycle of each other.
 
 Modes and scan
 --------------
@@ -424,11 +438,9 @@ by location after the first global placement, and until then ``scan_out`` is
 driven low. ``scan_en`` drives all scan flops and is buffered as a tree.
 
 Both resets are held inactive while the chains shift. No register may be
-cleared by another register during shift. The reset bridges break this rule
-today, because their flops are on the chains and their outputs clear the
-FIFO sides asynchronously (see the *Cieza-IFU design review*). In
-``test_mode`` each bridged reset must be replaced by the reset
-pin of the domain it serves.
+cleared by another register during shift. The bridges and the clear
+registers are on the chains, but they act only through synchronous clears,
+which the scan flops bypass in shift, so ``test_mode`` switches no clear.
 
 Timing budgets
 --------------
