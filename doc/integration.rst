@@ -258,8 +258,9 @@ counters, in 1,024 cycles, during which all fetches miss and refills wait.
      - ``dec_valid``, ``dec_fault`` and ``dec_br_valid`` are 0 and ``ex_``
        packets are ignored. The AXI side keeps a request that it already
        presents until ``m_axi_arready``, because AXI4 forbids withdrawing
-       it, and takes and drops every beat of its outstanding bursts with
-       ``m_axi_rready`` high.
+       it. From a few ``axi_clk`` edges after ``rst_n`` falls, it takes and
+       drops every beat of its outstanding bursts with ``m_axi_rready``
+       high.
      - No new AXI request is issued. A resteer in the first cycle after the
        release is taken.
    * - ``axi_rst_n`` alone
@@ -269,10 +270,14 @@ counters, in 1,024 cycles, during which all fetches miss and refills wait.
      - The waiting thread requests the line again after the release. A
        fetch in the first cycle after it behaves as any other.
 
-Each reset reaches the other domain through a bridge that asserts at once
-and releases through two flops, and clears that side of both crossing
-FIFOs, so a reset of one domain leaves no stale pointer. The exact behavior,
-fault groups included, is in the *Cieza-IFU interface* (Resets).
+Each reset reaches the other domain through a bridge, which catches a pulse
+of any length and passes it on in step with that domain's clock. That side
+of both crossing FIFOs is then cleared synchronously, and neither side runs
+again before it has seen the other side cleared since its own reset. A reset
+of one domain therefore leaves no stale pointer, and apart from the bridge's
+first two flops it clears no register of the other domain in the middle of
+that register's cycle. The exact behavior, fault groups included, is in the
+*Cieza-IFU interface* (Resets).
 
 Power
 -----
