@@ -22,7 +22,7 @@ Modules
      - widths, field layouts, codes
    * - ``ifu_fetch``
      - F0: per-thread fetch address, run, wait and fault state, credits,
-       thread select, the final address mux, write-slot grant
+       thread select, the final address mux, write-slot grant, refill order
    * - ``ifu_lookup``
      - F1 capture beside the macros, F2 tag compare, way select, miss and
        victim, LRU bits
@@ -111,7 +111,8 @@ Signals between the two sides
    * - ``miss_valid``, ``miss_line[26:0]``, ``miss_way``
      - fetch
      - request a refill of line ``address[31:5]`` into ``miss_way``; sent only in
-       a cycle with ``refill_ready`` = 1
+       a cycle with ``refill_ready`` = 1, and only by the first thread of the
+       refill order while any thread is in it
    * - ``refill_ready``
      - memory
      - a miss can be taken: no refill, clear or AXI reset in progress, and no
@@ -144,10 +145,36 @@ Signals between the two sides
      - counter write on port 0 in this cycle, for forwarding into a same-byte
        read
 
-Every waiting thread stays waiting until ``refill_done``. A thread whose miss
-is not sent (``refill_ready`` = 0) in a cycle with ``refill_done`` = 1 does not
-wait and fetches its group again at once, so no thread waits for a pulse that
-has already passed.
+Every waiting thread stays waiting until ``refill_done``, and the first
+thread of the refill order also leaves waiting in any cycle with
+``refill_ready`` = 1. A thread whose miss is not sent in a cycle with
+``refill_done`` = 1 does not wait and fetches its group again at once, so no
+thread waits for a pulse that has already passed.
+
+Refill order
+------------
+
+``ifu_fetch`` keeps the order in which missing threads take the refill. A
+thread joins (``miss_queued``) when its group in F2 waits for a refill that
+it cannot take (``miss_wait`` without ``miss_valid``). It leaves when its
+group takes the refill or hits, on a flush, and when its fault is set. One
+flop for each pair of threads (15 at six threads) holds the pair's order. The
+thread of the pair that joins later writes it, with whether the other one is
+queued, and since only the F2 group's thread can join in a cycle, the flop is
+exact while both are queued. ``miss_first`` is the queued thread that no
+other queued thread precedes, and ``miss_turn`` is 1 when no thread is queued
+or the group in F2 belongs to ``miss_first``. ``ifu_lookup`` gates
+``miss_valid`` with it. The turn comes from flops and the F2 owner bits, so
+it adds one gate to ``miss_valid``.
+
+The first thread is released from waiting whenever the refill is ready, not
+only by ``refill_done``. When the thread ahead of it leaves the order on a
+hit, no refill ends, and without that term the first thread would wait on
+with the refill idle. A join that a flush cancels in its own cycle may still
+write the pair flops, which keeps the ``ex_`` decode off them, and the value
+does not matter while the thread is not queued. ``miss_queued`` is cleared
+by a resteer or stop in the cycle it arrives, so it stands in the placement
+guide of the fetch control registers under the execute channel.
 
 Fetch faults
 ------------
