@@ -219,6 +219,14 @@ came before every other requester's is picked, and no round-robin follows
 it. A restarting thread with nothing to offer yet does not hold back a
 later one, so a miss of the first cannot stall the second.
 
+Classes 2 and 3 share one round-robin mask, ``rr_mask``, which holds the
+threads numbered after the thread of the last load. A load of a restarting
+thread (``pick_restart``) leaves the mask where it was, and so does the
+choice made a cycle ahead for the case of a load in this cycle
+(``next_mask[1]``). A class 1 transfer therefore does not move the threads
+after the restarting one to the front, so threads that restart often do not
+skew the shares of the others or delay a faulted thread's drain.
+
 When the thread's instruction and record queues are empty, the pending
 fault becomes ``fault_ready``, which is a request of its own. It is formed
 from this cycle's empty queues, not from the next counts, which keeps it off
