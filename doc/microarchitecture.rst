@@ -45,7 +45,8 @@ Modules
    * - ``ifu_counter_update``
      - counter read-modify-write, update queue and merge buffer
    * - ``ifu_axi_master``
-     - AXI side: request FIFO read, AR channel, R channel into the beat FIFO
+     - AXI side: request FIFO read, AR channel, R channel into the beat FIFO,
+       beat count of each burst
    * - ``ifu_async_fifo``
      - Gray-pointer FIFO between the clocks
    * - ``ifu_sync``
@@ -176,6 +177,26 @@ does not matter while the thread is not queued. ``miss_queued`` is cleared
 by a resteer or stop in the cycle it arrives, so it stands in the placement
 guide of the fetch control registers under the execute channel.
 
+Refill bursts
+-------------
+
+Both sides of the crossing take each burst as the four beats of its
+request and never end one on ``m_axi_rlast``. ``ifu_axi_master`` counts the
+beats it accepts in a two-bit ``beat_index``, which only ``axi_rst_n``
+resets, and the fourth beat of each burst (``burst_end``) ends it in the
+outstanding and stale counts. Bursts return in order on one ID, so the count
+stays in step with the bursts for as long as the fabric returns four beats
+per request. ``m_axi_rlast`` travels with the beat as the last bit of the
+beat word.
+
+``ifu_refill`` counts written beats in ``beat_count`` and leaves
+``REFILL_BEATS`` after the fourth. The victim's tag is written with the
+first beat, invalid, and with the fourth, valid only when that beat carries
+the last bit and no earlier beat did and no beat carried an error
+(``line_good``). An early or missing last bit sets ``beat_error_seen`` and so
+only spoils the line, which the waiting thread then requests again. An
+error response sets ``response_error`` as well.
+
 Fetch faults
 ------------
 
@@ -184,8 +205,7 @@ the ``REFILL_DONE`` cycle and while the bridged AXI reset is low, and sets
 it when a beat with the error bit is written. ``refill_fault`` is the flag
 gated with ``REFILL_DONE``, so only a refill that ends normally can carry a
 fault. The ``refill_done`` pulses at the end of a clear and of an AXI reset
-never do, and a thread that waits through a clear just fetches again. A
-misplaced ``m_axi_rlast`` alone still only leaves the line invalid.
+never do, and a thread that waits through a clear just fetches again.
 
 A waiting thread does not fetch, so its fetch address still holds the
 address that missed. In the ``refill_done`` cycle ``ifu_fetch`` compares the
