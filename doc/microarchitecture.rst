@@ -48,11 +48,13 @@ Modules
      - AXI side: request FIFO read, AR channel, R channel into the beat FIFO,
        beat count of each burst
    * - ``ifu_async_fifo``
-     - Gray-pointer FIFO between the clocks
+     - Gray-pointer FIFO between the clocks, with a synchronous clear on each
+       side and pointers through three flops
    * - ``ifu_sync``
-     - two-flop synchronizer
+     - synchronizer of two or more flops, with a synchronous clear
    * - ``ifu_reset_bridge``
-     - one domain's reset seen in the other, asserted asynchronously
+     - one domain's reset seen in the other: two flops that it clears at
+       once, then two plain flops of the local clock
    * - ``ifu_clock_gate``
      - wrapper of the kit's ``sdlclkp`` cell
    * - ``ifu_sram_512x32``, ``ifu_sram_256x32``, ``ifu_sram_1024x8``
@@ -116,12 +118,14 @@ Signals between the two sides
        refill order while any thread is in it
    * - ``refill_ready``
      - memory
-     - a miss can be taken: no refill, clear or AXI reset in progress, and no
-       miss taken in the previous cycle
+     - a miss can be taken: no refill or clear in progress, the core side of
+       the crossing out of its clear (``axi_up``), and no miss taken in the
+       previous cycle
    * - ``refill_done``
      - memory
-     - one-cycle pulse when a refill, a clear or an AXI reset ends; every
-       waiting thread fetches again, unless it takes a fault
+     - one-cycle pulse when a refill or a clear ends, or when ``axi_up``
+       rises outside a clear; every waiting thread fetches again, unless it
+       takes a fault
    * - ``refill_fault``, ``refill_line[26:0]``
      - memory
      - with ``refill_done``: the refill of ``refill_line`` ended and a beat
@@ -201,7 +205,7 @@ Fetch faults
 ------------
 
 ``ifu_refill`` clears its ``response_error`` flag when it takes a miss, in
-the ``REFILL_DONE`` cycle and while the bridged AXI reset is low, and sets
+the ``REFILL_DONE`` cycle and while ``axi_up`` is low, and sets
 it when a beat with the error bit is written. ``refill_fault`` is the flag
 gated with ``REFILL_DONE``, so only a refill that ends normally can carry a
 fault. The ``refill_done`` pulses at the end of a clear and of an AXI reset
@@ -264,32 +268,32 @@ flushed, which keeps the stop decode off it. After a flush the thread has
 no ``fault_ready`` and nothing queued, so the load it steers carries no
 valid slot.
 
-.. list-table:: Last beat to fault group, no waiting (clk edges after the beat's axi_clk edge)
+.. list-table:: Fourth beat to fault group, no waiting (clk edges after the beat's axi_clk edge)
    :header-rows: 1
 
    * - Edge
      - Event
-   * - 1, 2
-     - the beat FIFO's write pointer passes the two synchronizer flops
-   * - 3
-     - the beat moves into the refill stage; the write request is raised
+   * - 1 to 3
+     - the beat FIFO's write pointer passes the three synchronizer flops
    * - 4
+     - the beat moves into the refill stage; the write request is raised
+   * - 5
      - the beat and the tag word (invalid) are written in the granted
        slot; ``REFILL_SETTLE``
-   * - 5
-     - ``REFILL_DONE``: ``refill_done``, ``refill_fault``, thread match
    * - 6
+     - ``REFILL_DONE``: ``refill_done``, ``refill_fault``, thread match
+   * - 7
      - ``faulted`` and ``fault_pending`` set; the decode arbiter chooses
        the thread for the next cycle
-   * - 7
-     - the choice is registered; the output register loads the fault
    * - 8
+     - the choice is registered; the output register loads the fault
+   * - 9
      - ``dec_fault`` and ``dec_valid`` are high
 
 When the pointer misses the first ``clk`` edge after the beat, every step
-moves one edge later, which gives the 9th edge in simulation. At the ports a
+moves one edge later, which gives the 10th edge in simulation. At the ports a
 difference in clock insertion delay can move the count by one more either
-way, hence the 7th to 10th edge of the interface.
+way, hence the 8th to 11th edge of the interface.
 
 The general bound adds the write backlog and the decode drain. Each beat
 write waits at most 4 cycles (``wait_cycles`` reaches 3, ``wr_urgent`` is
@@ -309,8 +313,8 @@ the thread's own (n of them, then the fault group), a load of another thread
 a restart after a resteer), the one-cycle gap before the fault group, an
 empty cycle after a resteer or stop, or a cycle with the offer held. That
 gives at most 1 + (n + 1) x THREADS + 1 + 2r + s + h cycles, which with the
-8 edges to the set, the 16 of the backlog and its r gives the interface's
-10 + 16 + (n + 1) x THREADS + 3r + s + h.
+9 edges to the set, the 16 of the backlog and its r gives the interface's
+11 + 16 + (n + 1) x THREADS + 3r + s + h.
 
 F0 priority
 -----------
@@ -351,6 +355,72 @@ Clocks and resets
 
 Registers that hold control state have an asynchronous reset from their own
 domain's reset. Queue, return-stack and capture data registers have none.
-``ifu_reset_bridge`` gives each side the other side's reset: its flops are
-cleared asynchronously by the foreign reset and released through two flops of
-the local clock, so a pulse shorter than a local cycle is still seen.
+
+``ifu_reset_bridge`` gives each side the other side's reset. Its first two
+flops are cleared at once by the foreign reset, so a pulse shorter than a
+local cycle is never lost. Its last two are plain flops of the local clock,
+reset by the local reset, so its output ``seen_rst_n`` changes only at a
+local edge. The output falls at the second local edge after the foreign
+reset falls and rises at the fourth after it rises, and it stays low for two
+edges at least.
+
+Each side of ``ifu_memory`` keeps a clear register, ``core_clear`` on
+``clk`` and ``axi_clear`` on ``axi_clk``, with a flag that the other side's
+clear has been seen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Next state
+   * - ``core_clear``
+     - 1 (by ``rst_n``)
+     - ``core_clear_next`` = ``!axi_seen_rst_n || (core_clear &&
+       !core_peer_cleared)``
+   * - ``core_peer_cleared``
+     - 0 (by ``rst_n``)
+     - set once ``axi_clear`` is seen high through two flops
+   * - ``axi_clear``
+     - 1 (by ``axi_rst_n``)
+     - ``axi_clear_next`` = ``!core_seen_rst_n || (axi_clear &&
+       !axi_peer_cleared)``
+   * - ``axi_peer_cleared``
+     - 0 (by ``axi_rst_n``)
+     - set once ``core_clear`` is seen high through two flops
+
+A side's own reset thus puts it in its clear until it has seen the other
+side cleared, and a reset of the other side holds it there for as long as
+the bridge shows that reset. The clears act on the next state:
+``core_fifo_rst_n`` is ``!core_clear_next`` and ``axi_fifo_rst_n`` is
+``!axi_clear_next``, so a clear state that the other side sees means
+pointers already zeroed. While ``core_fifo_rst_n`` is low, the request
+FIFO's write side, the beat FIFO's read side, their pointer synchronizers
+and the refill's beat stage (``stage_valid``, ``beats_ready``) are cleared
+at each ``clk`` edge, the write side reads full and the read side empty.
+``axi_fifo_rst_n`` does the same for the other two FIFO sides on
+``axi_clk``. ``axi_up`` is ``!core_clear_next`` registered in a flop of its
+own, because it starts the write request that the F0 select waits for.
+``core_up`` is ``axi_fifo_rst_n`` itself, so the AXI side drops beats from
+the cycle in which its FIFO side is held full, and ``m_axi_rready`` stays
+high.
+
+``ifu_async_fifo`` has a reset pin and a synchronous clear on each side. The
+clear zeroes the side's pointers at once and its synchronizer within two
+edges. The Gray pointers cross through three flops. The other side's reset
+zeroes its pointer between edges, and the bridge needs two local edges to
+show that reset, so the third flop keeps the zeroed pointer from being acted
+on before the clear that follows it has reached this side.
+
+``ifu_sync`` has ``STAGES`` flops (two, or three for the pointers) and a
+synchronous clear. Its second stage takes the first with no gate between, as
+the scan flow expects, so the clear skips it. A clear of two edges or more,
+which every clear is, still zeroes every stage. The synchronizers of the two
+clear registers have the clear tied off.
+
+Apart from the bridges' first two flops, no register is cleared by the other
+domain's reset. Sign-off's crossing tables name those flops as the only
+reset crossings, the clear registers as synchronized signals, and the
+clears as the gates of the pointer synchronizers. ``test_mode`` switches no
+clear: in shift both resets are held high, and the bridges and clear
+registers act only through synchronous clears, which the scan flops bypass.
