@@ -67,8 +67,9 @@ Plan review
        the same word in each cycle could hold a write back forever.
      - moderate
      - Writes never wait for reads, and the written word is forwarded into a
-       same-cycle read. Recent counter bytes are merged in flops, and the
-       oldest waiting update is dropped when the queue is full.
+       same-cycle read. Recent counter bytes are merged in flops, and when
+       the queue is full only the counter step of the oldest waiting update
+       is dropped, while its TAC write is still made.
      - ``+test=review_update``, ``+test=stress``
    * - R7
      - ``rst_n`` fell while ``m_axi_arvalid`` was high and ``m_axi_arready``
