@@ -291,7 +291,8 @@ the documents and the RTL as the fix column says.
        asynchronously and corrupts each chain through those pointers.
      - serious
      - In ``test_mode`` each bridged reset is replaced by the reset pin of
-       the domain it serves (``ifu_memory``).
+       the domain it serves (``ifu_memory``). The fix of D4 has since
+       replaced this switch.
      - scan shift simulation through all chains
    * - O8
      - The fabric keeps running through ``axi_rst_n``. Two beats of line
@@ -778,3 +779,84 @@ instructions run, as seeds 8 and 22 do on the base. Timing, synthesis,
 equivalence, scan, gate-level runs, thread counts other than 6 and ECO 1 were
 not part of this review.
 
+Defects of the routed base
+--------------------------
+
+These defects were found on the routed base and its two ECO revisions, which
+carry the same code, and each covering test fails on the unmended RTL and
+passes on the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Thread 0 was resteered every 7 to 10 cycles on a cached line, threads
+       1 to 3 missed on every line, and thread 5 was resteered to an uncached
+       line eight times. In 6 to 8 of the 8 tries, thread 5's line was not
+       requested within 4,000 cycles, and every refill went to thread 1 or 2.
+       The first group to miss after each refill end took the next refill,
+       and the F0 order after the end was the same every time.
+     - serious
+     - Threads that miss take the refill in the order of their first misses,
+       kept in one queued bit per thread and one order flop per pair of
+       threads. A thread's line is requested after at most THREADS refills
+       of other lines start, counting the one in progress when it missed.
+     - ``+test=miss_order``
+   * - D2
+     - With threads 0 to 2 restarting every two or three cycles and threads
+       3 to 5 streaming, threads 3, 4 and 5 got 3,562, 2,123 and 960
+       instructions in 6,000 cycles. Seven transfers that were no restart's
+       first came before a faulted thread's, where at most five are allowed.
+       Each load of a restarting thread had moved the round-robin to the
+       threads after it.
+     - moderate
+     - A class 1 transfer leaves the round-robin of classes 2 and 3 where it
+       was, in the registered mask and in the choice made a cycle ahead.
+     - ``+test=decode_order``
+   * - D3
+     - Four beats with ``m_axi_rlast`` 0 on every one hung the refill and
+       every later miss. ``m_axi_rlast`` on beat 0, 1 or 2 ended the refill
+       early, and the rest of that burst was written as the next refill's
+       beats, so a later line became valid with another line's words.
+     - moderate
+     - Both sides of the crossing count four beats per burst and end it on
+       the fourth, whatever ``m_axi_rlast`` says. A missing or early last
+       flag leaves the line invalid, and an error response on any beat is a
+       fault reported after the fourth beat.
+     - ``+test=burst_last``
+   * - D4
+     - ``axi_rst_n`` cleared the core side of the FIFOs and the beat stage at
+       any point of a ``clk`` cycle, while 18 registers of the ``rst_n``
+       domain and the memories' port 0 enables took data from the cleared
+       beat stage. ``rst_n`` likewise cleared the AXI side in the middle of
+       an ``axi_clk`` cycle, under ``ar_valid``, ``ar_line``,
+       ``outstanding`` and ``stale_bursts``. A zero-delay simulation cannot
+       show it, and the cross-clock bound timed these paths as met.
+     - serious
+     - Each reset reaches the other domain only at a bridge's first two
+       flops. A clear register on each side clears that side's FIFO halves,
+       pointer synchronizers and beat stage synchronously, until both sides
+       have seen each other cleared, and ``test_mode`` switches no clear.
+       The pointers cross through three flops, which moves the fault
+       figures of O6-3 and O6-4 one edge later (the 8th to 11th edge, and a
+       bound from 11).
+     - ``+test=reset_phase``
+   * - D5
+     - The constraints' comment claimed 0.5 ns at the memories' data, select
+       and write-enable inputs, but nothing set it, so they were held to the
+       design's 1.5 ns. The first sign-off run read 4.634 ns at
+       ``u_tac_hi.u_macro/din0[27]``.
+     - moderate
+     - The run-time copies of the views state ``max_transition`` 0.5 on
+       ``din0``, ``csb0``, ``web0`` and ``csb1``, in the layout's copy that
+       repair reads and in a sign-off copy that keeps the address and mask
+       pins' 0.04 ns.
+     - ``make check-memory-pins``, a check of the project and not a bench
+       test, which reads the limits back from the timer and fails on the
+       kit's own views, and sign-off's electrical check on the layout
