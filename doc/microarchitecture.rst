@@ -397,7 +397,7 @@ the bridge shows that reset. The clears act on the next state:
 pointers already zeroed. While ``core_fifo_rst_n`` is low, the request
 FIFO's write side, the beat FIFO's read side, their pointer synchronizers
 and the refill's beat stage (``stage_valid``, ``beats_ready``) are cleared
-at each ``clk`` edge, the write side reads full and the read side empty.
+at each ``clk`` edge, and the write side reads full and the read side empty.
 ``axi_fifo_rst_n`` does the same for the other two FIFO sides on
 ``axi_clk``. ``axi_up`` is ``!core_clear_next`` registered in a flop of its
 own, because it starts the write request that the F0 select waits for.
@@ -420,7 +420,8 @@ clear registers have the clear tied off.
 
 Apart from the bridges' first two flops, no register is cleared by the other
 domain's reset. Sign-off's crossing tables name those flops as the only
-reset crossings, the clear registers as synchronized signals, and the
-clears as the gates of the pointer synchronizers. ``test_mode`` switches no
-clear: in shift both resets are held high, and the bridges and clear
-registers act only through synchronous clears, which the scan flops bypass.
+reset crossings, the clear registers as synchronized signals, and the clear
+registers, their flags and the bridge outputs as the gates of the pointer
+synchronizers. ``test_mode`` switches no clear, because in shift both resets
+are held high, and the bridges and clear registers act only through
+synchronous clears, which the scan flops bypass.
