@@ -118,8 +118,8 @@ Every port except ``axi_clk``, ``axi_rst_n`` and ``m_axi_*`` is in the
    * - ``dec_hist0``, ``dec_hist1``
      - out
      - 4
-     - history of the target-address cache entry that matched this
-       instruction's slot, else 0
+     - history of the target-address cache entry when ``dec_hit`` is 1,
+       else 0
    * - ``dec_ras0``, ``dec_ras1``
      - out
      - 4
@@ -132,7 +132,9 @@ Every port except ``axi_clk``, ``axi_rst_n`` and ``m_axi_*`` is in the
      - out
      - 1
      - the target-address cache held an entry for this instruction's slot
-       whose type matches the opcode there
+       whose type matches the instruction there (see Branch records and
+       folding). A return counts only while its thread's return-stack top
+       has been written since ``rst_n``
    * - ``dec_br_valid``
      - out
      - 1
@@ -140,8 +142,8 @@ Every port except ``axi_clk``, ``axi_rst_n`` and ``m_axi_*`` is in the
    * - ``dec_br_pos``
      - out
      - 2
-     - where the folded branch stands: 0 before slot 0, 1 between slot 0
-       and slot 1, 2 after the last valid slot
+     - where the folded branch stands: 0 before slot 0 and for a record
+       alone, 1 between two valid slots, 2 after the last valid slot
    * - ``dec_br_pc``
      - out
      - 30
@@ -275,7 +277,8 @@ Every port except ``axi_clk``, ``axi_rst_n`` and ``m_axi_*`` is in the
    * - ``m_axi_rlast``
      - in
      - 1
-     - last beat of the burst
+     - expected with the fourth beat of each burst; it does not end the
+       burst (see Fetch, cache and refill)
    * - ``m_axi_rid``
      - in
      - 1
@@ -310,6 +313,10 @@ The unit chooses the thread of each transfer in this order:
    whose record queue is full and threads whose fault is set (see Fetch
    errors), whatever they have queued;
 3. round-robin among threads with one instruction or a record queued.
+
+A class 1 transfer leaves the round-robin of classes 2 and 3 where it was, so
+the next transfer of those classes goes to the thread that would have come
+next without it.
 
 For the transfer right after one of its own, a thread whose fault is set or
 whose record queue is full may rank by its queue instead of in class 2. A
@@ -346,7 +353,8 @@ Branch records and folding
 Each fetch group has at most one prediction, that of the first branch that
 the target-address cache (TAC) holds for the group's address at or after the
 slot where fetch entered it. The unit folds that branch when the
-instruction in its slot has the opcode that the TAC entry states and:
+instruction in its slot has the type that the TAC entry states (type 2 a
+``jalr`` that is not a return, type 3 a return) and:
 
 * a conditional branch: its counter predicts taken;
 * ``jal`` and other ``jalr``: always, to the TAC's target;
@@ -369,8 +377,9 @@ two. Execute resteers when they differ.
 Execute return port
 -------------------
 
-The port takes one packet in every cycle with ``ex_valid`` = 1, from the first
-cycle after ``rst_n`` is released. Packets during ``rst_n`` are ignored.
+The port takes one packet in every cycle with ``ex_valid`` = 1. The first
+rising edge of ``clk`` at which ``rst_n`` is high takes a packet, and packets
+during ``rst_n`` are ignored.
 
 Resteer (kind 0 or 2)
    In the cycle it arrives (cycle 0), the thread's queues, its decode offer
@@ -394,11 +403,11 @@ Branch update (kind 1 or 2)
    address, ``ex_target``, which is both the resteer address and the taken
    target, so it serves a branch that was taken against its prediction. A
    folded branch that fell through is sent as a resteer to its PC + 4 and a
-   separate update. The counter table takes one
-   update every two cycles and holds four waiting updates, so updates at
-   most one every two cycles are never dropped. When more arrive, the oldest
-   waiting update is dropped. Updates change only predictions, never which
-   instructions reach decode.
+   separate update. The counter table takes one update every two cycles and
+   holds four waiting updates, so no counter step is lost while updates come
+   at most one every two cycles. When more arrive, the counter step of the
+   oldest waiting update is dropped, and its TAC write is still made.
+   Updates change only predictions, never which instructions reach decode.
 
 Configuration (kind 3)
    ``ex_op`` selects the operation:
@@ -445,6 +454,20 @@ refills one line at a time: a thread that misses while another line is being
 refilled waits for that refill to end and then fetches again, so two threads
 that miss on one line are served by one refill.
 
+Threads whose groups miss take the refill in the order in which they first
+missed. A thread keeps its place through later misses of the same fetch, and
+leaves the order when its group takes the refill or hits, or on a resteer,
+stop or fetch fault of the thread. While any thread is in the order, only the
+first one's group may start a refill. The line of a thread whose group misses
+is therefore requested after at most THREADS refills of other lines have
+started, counting the one in progress when it missed. A clear or an AXI reset
+holds every refill until it ends, and a thread whose burst leaves its line
+invalid, or whose refill an AXI reset abandons, misses again and joins the
+order behind the threads then in it. For example, when thread 5 misses
+during a refill for thread 1, with threads 2 and 3 in the order, thread 5's
+line is requested once the refills for threads 1, 2 and 3 have started,
+whatever the other threads fetch meanwhile.
+
 A line is replaced in the way that is invalid, else in the unlocked way, else
 in the least recently used way. Its tag is written invalid together with the
 first data write, and valid after the last, so no fetch sees a half-written
@@ -452,7 +475,9 @@ line. A group that hits is a use of its line in the cycle in which its tags
 are compared, two cycles after the group starts, even when a fold, resteer
 or stop of its thread discards it in that cycle. A group that its thread
 discards earlier (by a fold, a miss, a resteer or a stop) leaves the order
-of its set unchanged, and so does a group that misses. Refill, tag and
+of its set unchanged, and so does a group that misses. A group that misses
+in the cycle in which a resteer or stop of its thread arrives may still
+request its line. Refill, tag and
 invalidate writes take a cycle in which no group starts. A write that asks
 for a slot takes the first cycle in which no thread restarts and no thread is
 eligible to fetch, so in its first 4 cycles of waiting it delays no fetch.
@@ -468,19 +493,26 @@ group from cycle 7.
 The line is requested as one AXI4 burst of four 8-byte beats (INCR, from the
 line's first byte), and beat ``k`` carries the instructions at byte offsets
 ``8k`` and ``8k+4`` of the line. ``m_axi_rready`` is low while the unit's four
-beat buffer is full. A burst whose ``m_axi_rlast`` does not come with its
-fourth beat leaves the line invalid, and the waiting thread fetches the
-group again, which requests the line again. A burst with an error response
-is a fetch error instead, as described below, even when its ``m_axi_rlast``
-is misplaced as well.
+beat buffer is full. The unit counts the beats it accepts and takes every
+burst as exactly the four beats that ``m_axi_arlen`` = 3 asks for, whatever
+``m_axi_rlast`` says. A burst whose ``m_axi_rlast`` is missing on its fourth
+beat or present on an earlier one still ends on its fourth beat and leaves
+the line invalid, and the waiting thread fetches the group again, which
+requests the line again. An error response on any beat is a fetch error
+instead, reported after the fourth beat as described below, even when
+``m_axi_rlast`` is misplaced as well.
 
 After ``rst_n`` is released the unit clears every tag and TAC entry and sets
 every counter to 1 (weakly not taken), in 1,024 cycles. After each
-invalidate it clears every tag, in 256 cycles. Until a clear ends every lookup
-misses, TAC entries are ignored and refills wait; ``ex_`` packets are still
-taken, but branch updates that meet the clear after ``rst_n`` are dropped. An
-invalidate that arrives during a refill waits for the refill to end, although
-lookups miss from the cycle after it arrives.
+invalidate it clears every tag, in 256 cycles. An invalidate that arrives
+while a clear runs or waits for a refill is absorbed by that clear. Until a
+clear ends every lookup misses, TAC entries are ignored and refills wait.
+``ex_`` packets are still taken, but whether a branch update that arrives
+during the clear after ``rst_n`` writes its TAC entry or steps its counter is
+free. An invalidate that arrives during a refill waits for the refill to end.
+Whether it waits or not, every group that starts from the cycle after the
+invalidate arrives misses, and a group that starts in the invalidate's cycle
+or before can still hit.
 
 Fetch errors
 ~~~~~~~~~~~~
@@ -543,25 +575,25 @@ that thread carries a fault of the old path, and a fault group after a
 resteer names only an address that the new path has fetched.
 
 The fault reaches decode within a bounded time. Take the ``axi_clk`` edge
-at which the burst's last beat is transferred (``m_axi_rvalid``,
-``m_axi_rready`` and ``m_axi_rlast`` high) and count the rising edges of
-``clk`` at the ports after it. Edges are counted at the ports, so the figures
+at which the burst's fourth beat is transferred (``m_axi_rvalid`` and
+``m_axi_rready`` high) and count the rising edges of ``clk`` at the ports
+after it. Edges are counted at the ports, so the figures
 hold for any phase of the two clocks and any difference in their insertion
 delays below one ``clk`` period. In the quiet case the thread has no older
 instruction or record left to offer, ``dec_ready`` is high, no other thread
 is running and no packet arrives on ``ex_``. ``dec_fault`` is then 1 from an
-edge between the 7th and the 10th. In every case it is 1 by the edge
+edge between the 8th and the 11th. In every case it is 1 by the edge
 
-   10 + 16 + (n + 1) x THREADS + 3r + s + h
+   11 + 16 + (n + 1) x THREADS + 3r + s + h
 
 at the latest, where
 
 * n is the number of the thread's instructions and records that decode has
-  not yet taken at the last beat (at most 20),
+  not yet taken at the fourth beat (at most 20),
 * r and s are the resteers and the stops of other threads accepted from the
   burst's first beat on,
 * h is the number of cycles in which an offer is held with ``dec_ready`` low
-  from the last beat on.
+  from the fourth beat on.
 
 The terms come from the three things that can delay the fault. The burst's
 four beat writes each wait at most 4 cycles for a write slot, plus one for
@@ -572,7 +604,7 @@ threads come before each transfer of the faulted thread and before its fault
 group, apart from the first transfer of each thread restarting after a
 resteer. For example, with THREADS = 6, a thread that faults with one
 instruction left while every other thread runs and no packet arrives has its
-fault group offered by the 10 + 16 + 12 = 38th edge.
+fault group offered by the 11 + 16 + 12 = 39th edge.
 
 Requests that meet
 ------------------
@@ -602,7 +634,8 @@ Requests that meet
    * - branch update for a stopped thread
      - trains as for a running one
    * - more updates than the counter table can take
-     - the oldest waiting update is dropped
+     - the counter step of the oldest waiting update is dropped, and its TAC
+       write is still made
    * - resteer or stop of a thread whose fault is set or offered, or in
        the cycle in which its refill fails
      - the resteer or stop wins: the fault is cleared or never set, an
@@ -611,7 +644,7 @@ Requests that meet
        from ``ex_target``, after a stop it stays stopped
    * - resteer of a thread into a line whose burst is in progress and fails
      - the thread misses, waits for that burst and takes its fault; when the
-       resteer comes after the burst's last beat, the thread may instead
+       resteer comes after the burst's fourth beat, the thread may instead
        request the line in a new burst (the order is free)
    * - two threads waiting for one line whose burst fails
      - both take the fault, and each gets its own fault group
@@ -647,7 +680,7 @@ group is offered after the release. While
    the reset stays and is offered as usual. A refill that the reset abandons
    sets no fault, even when a beat with an error response had arrived, and
    its waiting thread fetches again after the release. When the reset comes
-   between a failing burst's last beat and the end of its refill, either
+   between a failing burst's fourth beat and the end of its refill, either
    outcome can happen. As AXI4 defines, the reset
    also resets the fabric's side of the port, so no beat of a burst issued
    before it arrives afterwards.
@@ -656,8 +689,10 @@ group is offered after the release. While
    The AXI side keeps a presented request until ``m_axi_arready``, then takes
    and drops every beat of its outstanding bursts, and issues no new request
    until ``rst_n`` has risen. ``m_axi_rready`` is 1 at every edge of
-   ``axi_clk`` while ``rst_n`` is low, from the first edge after it falls,
-   whether or not a burst is outstanding. No beat of a burst that was
+   ``axi_clk`` while ``rst_n`` is low, from the fourth edge after it falls,
+   whether or not a burst is outstanding. At the first two edges, and at the
+   third when ``rst_n`` falls too close before the first to be taken at it,
+   it can be 0 while the unit's beat buffer is full. No beat of a burst that was
    outstanding when ``rst_n`` fell is written into a line, even after a pulse
    of ``rst_n`` so short that no edge of ``axi_clk`` falls within it, so the
    next miss of that line is served by one new burst. A resteer in the first

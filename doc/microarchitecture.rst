@@ -22,7 +22,7 @@ Modules
      - widths, field layouts, codes
    * - ``ifu_fetch``
      - F0: per-thread fetch address, run, wait and fault state, credits,
-       thread select, the final address mux, write-slot grant
+       thread select, the final address mux, write-slot grant, refill order
    * - ``ifu_lookup``
      - F1 capture beside the macros, F2 tag compare, way select, miss and
        victim, LRU bits
@@ -45,13 +45,16 @@ Modules
    * - ``ifu_counter_update``
      - counter read-modify-write, update queue and merge buffer
    * - ``ifu_axi_master``
-     - AXI side: request FIFO read, AR channel, R channel into the beat FIFO
+     - AXI side: request FIFO read, AR channel, R channel into the beat FIFO,
+       beat count of each burst
    * - ``ifu_async_fifo``
-     - Gray-pointer FIFO between the clocks
+     - Gray-pointer FIFO between the clocks, with a synchronous clear on each
+       side and pointers through three flops
    * - ``ifu_sync``
-     - two-flop synchronizer
+     - synchronizer of two or more flops, with a synchronous clear
    * - ``ifu_reset_bridge``
-     - one domain's reset seen in the other, asserted asynchronously
+     - one domain's reset seen in the other: two flops that it clears at
+       once, then two plain flops of the local clock
    * - ``ifu_clock_gate``
      - wrapper of the kit's ``sdlclkp`` cell
    * - ``ifu_sram_512x32``, ``ifu_sram_256x32``, ``ifu_sram_1024x8``
@@ -111,15 +114,18 @@ Signals between the two sides
    * - ``miss_valid``, ``miss_line[26:0]``, ``miss_way``
      - fetch
      - request a refill of line ``address[31:5]`` into ``miss_way``; sent only in
-       a cycle with ``refill_ready`` = 1
+       a cycle with ``refill_ready`` = 1, and only by the first thread of the
+       refill order while any thread is in it
    * - ``refill_ready``
      - memory
-     - a miss can be taken: no refill, clear or AXI reset in progress, and no
-       miss taken in the previous cycle
+     - a miss can be taken: no refill or clear in progress, the core side of
+       the crossing out of its clear (``axi_up``), and no miss taken in the
+       previous cycle
    * - ``refill_done``
      - memory
-     - one-cycle pulse when a refill, a clear or an AXI reset ends; every
-       waiting thread fetches again, unless it takes a fault
+     - one-cycle pulse when a refill or a clear ends, or when ``axi_up``
+       rises outside a clear; every waiting thread fetches again, unless it
+       takes a fault
    * - ``refill_fault``, ``refill_line[26:0]``
      - memory
      - with ``refill_done``: the refill of ``refill_line`` ended and a beat
@@ -144,21 +150,66 @@ Signals between the two sides
      - counter write on port 0 in this cycle, for forwarding into a same-byte
        read
 
-Every waiting thread stays waiting until ``refill_done``. A thread whose miss
-is not sent (``refill_ready`` = 0) in a cycle with ``refill_done`` = 1 does not
-wait and fetches its group again at once, so no thread waits for a pulse that
-has already passed.
+Every waiting thread stays waiting until ``refill_done``, and the first
+thread of the refill order also leaves waiting in any cycle with
+``refill_ready`` = 1. A thread whose miss is not sent in a cycle with
+``refill_done`` = 1 does not wait and fetches its group again at once, so no
+thread waits for a pulse that has already passed.
+
+Refill order
+------------
+
+``ifu_fetch`` keeps the order in which missing threads take the refill. A
+thread joins (``miss_queued``) when its group in F2 waits for a refill that
+it cannot take (``miss_wait`` without ``miss_valid``). It leaves when its
+group takes the refill or hits, on a flush, and when its fault is set. One
+flop for each pair of threads (15 at six threads) holds the pair's order. The
+thread of the pair that joins later writes it, with whether the other one is
+queued, and since only the F2 group's thread can join in a cycle, the flop is
+exact while both are queued. ``miss_first`` is the queued thread that no
+other queued thread precedes, and ``miss_turn`` is 1 when no thread is queued
+or the group in F2 belongs to ``miss_first``. ``ifu_lookup`` gates
+``miss_valid`` with it. The turn comes from flops and the F2 owner bits, so
+it adds one gate to ``miss_valid``.
+
+The first thread is released from waiting whenever the refill is ready, not
+only by ``refill_done``. When the thread ahead of it leaves the order on a
+hit, no refill ends, and without that term the first thread would wait on
+with the refill idle. A join that a flush cancels in its own cycle may still
+write the pair flops, which keeps the ``ex_`` decode off them, and the value
+does not matter while the thread is not queued. ``miss_queued`` is cleared
+by a resteer or stop in the cycle it arrives, so it stands in the placement
+guide of the fetch control registers under the execute channel.
+
+Refill bursts
+-------------
+
+Both sides of the crossing take each burst as the four beats of its
+request and never end one on ``m_axi_rlast``. ``ifu_axi_master`` counts the
+beats it accepts in a two-bit ``beat_index``, which only ``axi_rst_n``
+resets, and the fourth beat of each burst (``burst_end``) ends it in the
+outstanding and stale counts. Bursts return in order on one ID, so the count
+stays in step with the bursts for as long as the fabric returns four beats
+per request. ``m_axi_rlast`` travels with the beat as the last bit of the
+beat word.
+
+``ifu_refill`` counts written beats in ``beat_count`` and leaves
+``REFILL_BEATS`` after the fourth. The victim's tag is written with the
+first beat, invalid, and with the fourth, valid only when that beat carries
+the last bit and no earlier beat did and no beat carried an error
+(``line_good``). An early or missing last bit sets ``beat_error_seen`` and so
+only spoils the line, which the waiting thread then requests again. An
+error response sets ``response_error`` as well.
 
 Fetch faults
 ------------
 
 ``ifu_refill`` clears its ``response_error`` flag when it takes a miss, in
-the ``REFILL_DONE`` cycle and while the bridged AXI reset is low, and sets
+the ``REFILL_DONE`` cycle and while ``axi_up`` is low, and sets
 it when a beat with the error bit is written. ``refill_fault`` is the flag
 gated with ``REFILL_DONE``, so only a refill that ends normally can carry a
 fault. The ``refill_done`` pulses at the end of a clear and of an AXI reset
-never do, and a thread that waits through a clear just fetches again. A
-misplaced ``m_axi_rlast`` alone still only leaves the line invalid.
+never do, and a thread that waits through a clear just fetches again.
 
 A waiting thread does not fetch, so its fetch address still holds the
 address that missed. In the ``refill_done`` cycle ``ifu_fetch`` compares the
@@ -192,6 +243,14 @@ came before every other requester's is picked, and no round-robin follows
 it. A restarting thread with nothing to offer yet does not hold back a
 later one, so a miss of the first cannot stall the second.
 
+Classes 2 and 3 share one round-robin mask, ``rr_mask``, which holds the
+threads numbered after the thread of the last load. A load of a restarting
+thread (``pick_restart``) leaves the mask where it was, and so does the
+choice made a cycle ahead for the case of a load in this cycle
+(``next_mask[1]``). A class 1 transfer therefore does not move the threads
+after the restarting one to the front, so threads that restart often do not
+skew the shares of the others or delay a faulted thread's drain.
+
 When the thread's instruction and record queues are empty, the pending
 fault becomes ``fault_ready``, which is a request of its own. It is formed
 from this cycle's empty queues, not from the next counts, which keeps it off
@@ -209,32 +268,32 @@ flushed, which keeps the stop decode off it. After a flush the thread has
 no ``fault_ready`` and nothing queued, so the load it steers carries no
 valid slot.
 
-.. list-table:: Last beat to fault group, no waiting (clk edges after the beat's axi_clk edge)
+.. list-table:: Fourth beat to fault group, no waiting (clk edges after the beat's axi_clk edge)
    :header-rows: 1
 
    * - Edge
      - Event
-   * - 1, 2
-     - the beat FIFO's write pointer passes the two synchronizer flops
-   * - 3
-     - the beat moves into the refill stage; the write request is raised
+   * - 1 to 3
+     - the beat FIFO's write pointer passes the three synchronizer flops
    * - 4
+     - the beat moves into the refill stage; the write request is raised
+   * - 5
      - the beat and the tag word (invalid) are written in the granted
        slot; ``REFILL_SETTLE``
-   * - 5
-     - ``REFILL_DONE``: ``refill_done``, ``refill_fault``, thread match
    * - 6
+     - ``REFILL_DONE``: ``refill_done``, ``refill_fault``, thread match
+   * - 7
      - ``faulted`` and ``fault_pending`` set; the decode arbiter chooses
        the thread for the next cycle
-   * - 7
-     - the choice is registered; the output register loads the fault
    * - 8
+     - the choice is registered; the output register loads the fault
+   * - 9
      - ``dec_fault`` and ``dec_valid`` are high
 
 When the pointer misses the first ``clk`` edge after the beat, every step
-moves one edge later, which gives the 9th edge in simulation. At the ports a
+moves one edge later, which gives the 10th edge in simulation. At the ports a
 difference in clock insertion delay can move the count by one more either
-way, hence the 7th to 10th edge of the interface.
+way, hence the 8th to 11th edge of the interface.
 
 The general bound adds the write backlog and the decode drain. Each beat
 write waits at most 4 cycles (``wait_cycles`` reaches 3, ``wr_urgent`` is
@@ -254,8 +313,8 @@ the thread's own (n of them, then the fault group), a load of another thread
 a restart after a resteer), the one-cycle gap before the fault group, an
 empty cycle after a resteer or stop, or a cycle with the offer held. That
 gives at most 1 + (n + 1) x THREADS + 1 + 2r + s + h cycles, which with the
-8 edges to the set, the 16 of the backlog and its r gives the interface's
-10 + 16 + (n + 1) x THREADS + 3r + s + h.
+9 edges to the set, the 16 of the backlog and its r gives the interface's
+11 + 16 + (n + 1) x THREADS + 3r + s + h.
 
 F0 priority
 -----------
@@ -296,6 +355,73 @@ Clocks and resets
 
 Registers that hold control state have an asynchronous reset from their own
 domain's reset. Queue, return-stack and capture data registers have none.
-``ifu_reset_bridge`` gives each side the other side's reset: its flops are
-cleared asynchronously by the foreign reset and released through two flops of
-the local clock, so a pulse shorter than a local cycle is still seen.
+
+``ifu_reset_bridge`` gives each side the other side's reset. Its first two
+flops are cleared at once by the foreign reset, so a pulse shorter than a
+local cycle is never lost. Its last two are plain flops of the local clock,
+reset by the local reset, so its output ``seen_rst_n`` changes only at a
+local edge. The output falls at the second local edge after the foreign
+reset falls and rises at the fourth after it rises, and it stays low for two
+edges at least.
+
+Each side of ``ifu_memory`` keeps a clear register, ``core_clear`` on
+``clk`` and ``axi_clear`` on ``axi_clk``, with a flag that the other side's
+clear has been seen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Next state
+   * - ``core_clear``
+     - 1 (by ``rst_n``)
+     - ``core_clear_next`` = ``!axi_seen_rst_n || (core_clear &&
+       !core_peer_cleared)``
+   * - ``core_peer_cleared``
+     - 0 (by ``rst_n``)
+     - set once ``axi_clear`` is seen high through two flops
+   * - ``axi_clear``
+     - 1 (by ``axi_rst_n``)
+     - ``axi_clear_next`` = ``!core_seen_rst_n || (axi_clear &&
+       !axi_peer_cleared)``
+   * - ``axi_peer_cleared``
+     - 0 (by ``axi_rst_n``)
+     - set once ``core_clear`` is seen high through two flops
+
+A side's own reset thus puts it in its clear until it has seen the other
+side cleared, and a reset of the other side holds it there for as long as
+the bridge shows that reset. The clears act on the next state:
+``core_fifo_rst_n`` is ``!core_clear_next`` and ``axi_fifo_rst_n`` is
+``!axi_clear_next``, so a clear state that the other side sees means
+pointers already zeroed. While ``core_fifo_rst_n`` is low, the request
+FIFO's write side, the beat FIFO's read side, their pointer synchronizers
+and the refill's beat stage (``stage_valid``, ``beats_ready``) are cleared
+at each ``clk`` edge, and the write side reads full and the read side empty.
+``axi_fifo_rst_n`` does the same for the other two FIFO sides on
+``axi_clk``. ``axi_up`` is ``!core_clear_next`` registered in a flop of its
+own, because it starts the write request that the F0 select waits for.
+``core_up`` is ``axi_fifo_rst_n`` itself, so the AXI side drops beats from
+the cycle in which its FIFO side is held full, and ``m_axi_rready`` stays
+high.
+
+``ifu_async_fifo`` has a reset pin and a synchronous clear on each side. The
+clear zeroes the side's pointers at once and its synchronizer within two
+edges. The Gray pointers cross through three flops. The other side's reset
+zeroes its pointer between edges, and the bridge needs two local edges to
+show that reset, so the third flop keeps the zeroed pointer from being acted
+on before the clear that follows it has reached this side.
+
+``ifu_sync`` has ``STAGES`` flops (two, or three for the pointers) and a
+synchronous clear. Its second stage takes the first with no gate between, as
+the scan flow expects, so the clear skips it. A clear of two edges or more,
+which every clear is, still zeroes every stage. The synchronizers of the two
+clear registers have the clear tied off.
+
+Apart from the bridges' first two flops, no register is cleared by the other
+domain's reset. Sign-off's crossing tables name those flops as the only
+reset crossings, the clear registers as synchronized signals, and the clear
+registers, their flags and the bridge outputs as the gates of the pointer
+synchronizers. ``test_mode`` switches no clear, because in shift both resets
+are held high, and the bridges and clear registers act only through
+synchronous clears, which the scan flops bypass.

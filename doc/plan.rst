@@ -196,10 +196,22 @@ after the falling edge, 0.34 to 0.53 ns after it in the typical view. Only
 typical views (1.80 V, 25 C) exist. Macro timing arcs are therefore derated by
 10% at all corners, and any figure that rests on a macro is an estimate.
 A read-data pin may drive at most 27.6 fF, which is why each capture flop
-sits beside its read port. The views also set a 0.04 ns transition limit on
-address and mask pins that no cell in the library meets. We drive these pins
-from buffers placed next to each macro, and the run records carry whatever
-transition figure remains.
+sits beside its read port.
+
+The design's transition limit is the cells' own 1.5 ns. The views set
+0.04 ns on the address and mask pins, which no cell in the library meets. We
+drive these pins from buffers placed next to each macro and hold them to the
+design's limit in layout, and the run records carry whatever transition
+figure remains. The data, select and write-enable inputs (``din0``,
+``csb0``, ``web0``, ``csb1``) are held to 0.5 ns, the limit of their views.
+The views give that limit only as a default, which the timer applies to
+output pins alone, and the timer takes no slew limit on a pin from the
+constraints. The run-time copies of the views (``scripts/kit_views.py``)
+therefore state ``max_transition`` 0.5 on each of those pins. The layout's
+copy, which repair reads, drops the 0.04 ns limit, and sign-off's copy keeps
+it for its own macro pin rule. ``make check-memory-pins`` reads the limit of
+every input pin back from the timer for both copies, and it fails on the
+kit's own views.
 
 Replacement is least recently used among the unlocked ways, with one bit per
 set in flops. A lock that would lock the last unlocked way of a set is
@@ -207,10 +219,12 @@ refused, which leaves a victim for each miss. Refill, tag and invalidate
 writes use port 0 in a cycle in which no group starts, and a write that has
 waited 4 cycles outranks every thread except one restarting after a resteer. A
 refill writes the victim's tag invalid with its first beat and valid after its
-last, so no fetch sees a half-written line. A burst with an error response
-on any beat leaves the tag invalid, and the threads waiting for the line
-take a fetch fault instead of requesting it again, so a bad address never
-holds the AXI port. After ``rst_n`` and after each
+last, so no fetch sees a half-written line. Threads that miss while the
+refill is busy take it in the order of their first misses, which bounds how
+many refills of other lines a thread waits behind. A burst with an error
+response on any beat leaves the tag invalid, and the threads waiting for the
+line take a fetch fault instead of requesting it again, so a bad address
+never holds the AXI port. After ``rst_n`` and after each
 invalidate the tags are cleared (after ``rst_n`` the TAC as well), and lookups
 miss until the clear ends. A TAC or counter write that meets a read of the
 same word goes ahead, and the written word is forwarded into the read's
@@ -364,23 +378,37 @@ cycle-level rules are in the *Cieza-IFU interface* (Resets).
      - Structure
    * - line requests
      - ``clk`` to ``axi_clk``
-     - Gray-pointer FIFO, 2 entries of 27 bits
+     - Gray-pointer FIFO, 2 entries of 27 bits, pointers through three flops
    * - refill beats
      - ``axi_clk`` to ``clk``
-     - Gray-pointer FIFO, 4 entries of 66 bits (data, last, error)
+     - Gray-pointer FIFO, 4 entries of 66 bits (data, last, error), pointers
+       through three flops
    * - each reset in the other domain
      - both
-     - ``ifu_reset_bridge``, asserted asynchronously, released by two local
-       flops, so that a pulse shorter than a local cycle is still seen
-   * - each side's "up" state
+     - ``ifu_reset_bridge``: two flops that the other domain's reset clears
+       at once, so that a pulse shorter than a local cycle is still seen,
+       then two plain flops of the local clock
+   * - each side's clear state (``core_clear``, ``axi_clear``)
      - both
      - ``ifu_sync``, two flops
 
-Each side of both FIFOs is cleared by either reset. A reset of one domain
-alone then leaves no stale pointer behind. Paths between the two clocks get a
-data-path-only maximum delay of one ``clk`` period (9.615 ns) instead of a
-false path, so that the bits of a Gray pointer arrive within one destination
-cycle of each other.
+Each side of the crossing has a clear register, ``core_clear`` on ``clk`` and
+``axi_clear`` on ``axi_clk``. The side's own reset sets it at once, and the
+bridge of the other domain's reset sets it in step with the local clock.
+While its next state is high, that side's half of both FIFOs and its pointer
+synchronizers are cleared synchronously and held full or empty, and on the
+core side so is the refill's beat stage. A side leaves its clear once its
+bridge shows no reset and it has seen, through two flops, the other side's
+clear register set since its own reset. After a reset of either domain, of
+any length, neither side therefore runs against the other side's old
+pointers. The Gray pointers cross through three flops rather than two, so
+that a pointer zeroed by the other side's reset is held off until the bridge
+has seen that reset. Apart from the bridges' first two flops, which are the
+reset crossing itself, no register is cleared by the other domain's reset.
+
+Paths between the two clocks get a data-path-only maximum delay of one
+``clk`` period (9.615 ns) instead of a false path, so that the bits of a Gray
+pointer arrive within one destination cycle of each other.
 
 Modes and scan
 --------------
@@ -410,11 +438,9 @@ by location after the first global placement, and until then ``scan_out`` is
 driven low. ``scan_en`` drives all scan flops and is buffered as a tree.
 
 Both resets are held inactive while the chains shift. No register may be
-cleared by another register during shift. The reset bridges break this rule
-today, because their flops are on the chains and their outputs clear the
-FIFO sides asynchronously (see the *Cieza-IFU design review*). In
-``test_mode`` each bridged reset must be replaced by the reset
-pin of the domain it serves.
+cleared by another register during shift. The bridges and the clear
+registers are on the chains, but they act only through synchronous clears,
+which the scan flops bypass in shift, so ``test_mode`` switches no clear.
 
 Timing budgets
 --------------
