@@ -57,7 +57,7 @@
                             counter_index(item.pc, item.hist));
 --- a/rtl/cieza_ifu.sv
 +++ b/rtl/cieza_ifu.sv
-@@ -134,6 +134,8 @@
+@@ -135,6 +135,8 @@
    logic                      counter_forward;
    logic [7:0]                counter_forward_data;
    logic [THREADS-1:0]        cond_fold_enable;
@@ -66,7 +66,7 @@
  
    // F3 and F4
    logic [7:0]                counter_rdata;
-@@ -206,9 +208,26 @@
+@@ -207,9 +209,26 @@
    logic [7:0]                ctr_p0_wdata;
    logic [7:0]                ctr_p0_rdata;
  

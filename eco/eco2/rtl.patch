@@ -8,7 +8,7 @@
    logic [THREADS-1:0]        f1_own;
    logic [THREADS-1:0]        f2_own;
    logic [THREADS-1:0]        f3_own;
-@@ -180,6 +181,7 @@
+@@ -181,6 +182,7 @@
    logic                      refill_fault;
    logic [LINE_W-1:0]         refill_line;
    logic                      clearing;
@@ -16,7 +16,7 @@
    logic                      wr_req;
    logic                      wr_urgent;
    logic                      tac_wr_en;
-@@ -243,6 +245,10 @@
+@@ -244,6 +246,10 @@
      .stop            (stop),
      .flush           (flush),
      .ex_target       (ex_target),
@@ -27,7 +27,7 @@
      .fold            (fold),
      .fold_target     (fold_target),
      .f2_hit          (f2_hit),
-@@ -255,6 +261,9 @@
+@@ -259,6 +265,9 @@
      .wr_req          (wr_req),
      .wr_urgent       (wr_urgent),
      .wr_grant        (wr_grant),
@@ -37,7 +37,7 @@
      .iq_count        (iq_count),
      .rq_count        (rq_count),
      .f4_count        (f4_count),
-@@ -267,6 +276,7 @@
+@@ -271,6 +280,7 @@
      .f0_pc           (f0_pc),
      .p1_enable       (p1_enable),
      .p1_index        (p1_index),
@@ -45,7 +45,7 @@
      .f1_own          (f1_own),
      .f2_own          (f2_own),
      .f3_own          (f3_own),
-@@ -279,6 +289,8 @@
+@@ -283,6 +293,8 @@
      .clk              (clk),
      .rst_n            (rst_n),
      .f0_pc            (f0_pc),
@@ -54,7 +54,7 @@
      .clearing         (clearing),
      .tac_wr_en        (tac_wr_en),
      .tac_wr_idx       (tac_wr_idx),
-@@ -530,6 +542,7 @@
+@@ -535,6 +547,7 @@
      .refill_fault   (refill_fault),
      .refill_line    (refill_line),
      .clearing       (clearing),
@@ -95,7 +95,7 @@
  
    // F3 fold and F2 lookup
    input  logic                      fold,
-@@ -38,6 +45,9 @@
+@@ -41,6 +48,9 @@
    input  logic                      wr_req,
    input  logic                      wr_urgent,
    output logic                      wr_grant,
@@ -105,7 +105,7 @@
  
    // queue occupancy, this cycle's queue write and the decode offer
    input  logic [THREADS-1:0][4:0]   iq_count,
-@@ -56,6 +66,7 @@
+@@ -59,6 +69,7 @@
    output logic [PC_W-1:0]           f0_pc,
    output logic                      p1_enable,
    output logic [8:0]                p1_index,
@@ -113,7 +113,7 @@
  
    // stage owners, one-hot by thread and zero when the stage is empty
    output logic [THREADS-1:0]        f1_own,
-@@ -90,6 +101,31 @@
+@@ -99,6 +110,31 @@
    logic                         urgent;
    logic                         any_eligible;
    logic                         f0_start;
@@ -145,7 +145,7 @@
  
    function automatic logic [THREADS-1:0] lowest_one(input logic [THREADS-1:0] request);
      logic [THREADS-1:0] seen;
-@@ -186,7 +222,11 @@
+@@ -238,7 +274,11 @@
    assign first_by_fold[0] = load ? first_choice[1][0] : first_choice[0][0];
    assign first_by_fold[1] = load ? first_choice[1][1] : first_choice[0][1];
    assign chosen_first = fold ? first_by_fold[1] : first_by_fold[0];
@@ -158,7 +158,7 @@
  
    // thread select
    assign restart_any = |restart;
-@@ -213,14 +253,44 @@
+@@ -265,14 +305,44 @@
      end
    end
  
@@ -205,7 +205,7 @@
  
    // Next fetch address, the resteer last. A stop leaves the address alone,
    // because a stopped thread is not fetched until a resteer sets it again,
-@@ -243,6 +313,16 @@
+@@ -295,6 +365,16 @@
      end
    end
  
@@ -222,7 +222,7 @@
    // thread state
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -265,6 +345,9 @@
+@@ -319,6 +399,9 @@
    end
  
    // stage owners
@@ -232,7 +232,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        f1_own <= '0;
-@@ -272,7 +355,7 @@
+@@ -326,7 +409,7 @@
        f3_own <= '0;
        f4_own <= '0;
      end else begin
@@ -264,7 +264,7 @@
    input  logic                  clearing,
    input  logic                  tac_wr_en,
    input  logic [8:0]            tac_wr_idx,
-@@ -59,6 +64,7 @@
+@@ -60,6 +65,7 @@
  );
  
    logic [PC_W-1:0]        f1_pc;
@@ -272,7 +272,7 @@
    logic                   f1_clearing;
    logic                   tac_forward_valid;
    logic [8:0]             tac_forward_index;
-@@ -77,8 +83,12 @@
+@@ -78,8 +84,12 @@
    logic [RAS_W-1:0]       f1_ras_pointer;
  
    // F1
@@ -286,7 +286,7 @@
      tac_forward_index <= tac_wr_idx;
      tac_forward_data <= tac_wr_data;
    end
-@@ -113,7 +123,9 @@
+@@ -114,7 +124,9 @@
  
    // F1 capture
    always_ff @(posedge clk) begin
@@ -307,7 +307,7 @@
    output logic        wr_req,
    output logic        wr_urgent,
    input  logic        wr_grant,
-@@ -269,6 +270,7 @@
+@@ -322,6 +323,7 @@
      .refill_done      (refill_done),
      .refill_fault     (refill_fault),
      .clearing         (clearing),
