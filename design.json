@@ -57,7 +57,6 @@
       "tb/ifu_tb_pkg.sv",
       "tb/ifu_tb_programs.sv",
       "tb/ifu_tb_axi_memory.sv",
-      "tb/ifu_tb_clear_watch.sv",
       "tb/cieza_ifu_tb.sv"
     ],
     "inc": [],
@@ -67,20 +66,16 @@
     "plusargs": [
       "+test=workload",
       "+test=single",
-      "+test=refill",
+      "+test=refill+burst_last+miss_order",
       "+test=locks",
       "+test=config",
-      "+test=core_reset",
+      "+test=core_reset+reset_phase",
       "+test=axi_reset",
       "+test=review_fetch",
       "+test=review_branch",
       "+test=review_update",
       "+test=stress +seed=1",
-      "+test=fetch_fault",
-      "+test=miss_order",
-      "+test=decode_order",
-      "+test=burst_last",
-      "+test=reset_phase"
+      "+test=fetch_fault+decode_order"
     ]
   },
   "spec": "doc/plan.rst",

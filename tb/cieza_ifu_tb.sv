@@ -162,20 +162,39 @@ module cieza_ifu_tb;
   real period_ns;
   real axi_period_ns;
   string test_name;
+  string test_names[$];
   int unsigned seed;
   longint cycle_limit;
+  int earlier_errors;
+
+  // stress runs axi_clk at a period that its seed picks
+  function automatic real axi_period(string name);
+    return name == "stress" ? 8.0 + real'(seed % 13) : 12.82;
+  endfunction
+
+  // A run can take several tests in sequence, as +test=refill+burst_last
+  function automatic void split_tests(string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == "+") begin
+        test_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
 
   initial begin
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
+    split_tests(test_name);
+    test_name = test_names[0];
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     period_ns = 9.615;
     void'($value$plusargs("period_ns=%f", period_ns));
-    axi_period_ns = 12.82;
-    if (test_name == "stress")
-      axi_period_ns = 8.0 + real'(seed % 13);
+    axi_period_ns = axi_period(test_name);
     cycle_limit = 20000;
+    earlier_errors = 0;
     bench = new(test_name, seed);
     clk = 1'b0;
     axi_clk = 1'b0;
@@ -280,10 +299,9 @@ module cieza_ifu_tb;
     end
   end
 
-  function automatic void end_run();
-    if (bench.finished)
-      return;
-    bench.finished = 1;
+  function automatic void report_test();
+    if (test_names.size() > 1)
+      $display("test %s: %0d errors", test_name, bench.errors);
     $display("cycles %0d, instructions %0d, records %0d (%0d alone), discarded items %0d, AXI bursts %0d (%0d with errors)",
              bench.cycle, bench.instructions_total, bench.records_total, bench.lone_records,
              bench.discarded_items, bench.ar_handshakes, bench.error_bursts);
@@ -291,14 +309,46 @@ module cieza_ifu_tb;
       $display("fault groups %0d (%0d discarded), %0d against the bound, latency %0d to %0d cycles",
                bench.faults_total, bench.faults_discarded, bench.fault_bound_checked, bench.best_fault_latency,
                bench.worst_fault_latency);
-    if (bench.errors == 0)
+  endfunction
+
+  function automatic void end_run();
+    int errors;
+    if (bench.finished)
+      return;
+    bench.finished = 1;
+    report_test();
+    errors = earlier_errors + bench.errors;
+    if (errors == 0)
       $display("BENCH PASS");
     else begin
       $display("BENCH FAIL");
-      $error("testbench: %0d errors", bench.errors);
+      $error("testbench: %0d errors", errors);
     end
     $finish;
   endfunction
+
+  // The next test of a run starts from a reset of both domains and a new
+  // bench, as the first does at time 0. The old bench stops checking as
+  // rst_n falls, so that neither bench judges the other test's traffic, and
+  // axi_rst_n falls half a cycle before an edge of axi_clk, where the new
+  // AXI agent is made.
+  task automatic next_test(string name);
+    @(negedge clk);
+    report_test();
+    earlier_errors += bench.errors;
+    bench.finished = 1;
+    rst_n = 1'b0;
+    @(negedge axi_clk);
+    axi_rst_n = 1'b0;
+    test_name = name;
+    axi_period_ns = axi_period(name);
+    cycle_limit = 20000;
+    bench = new(name, seed);
+    repeat (6) @(negedge axi_clk);
+    axi_rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
 
   // test steps
 
@@ -2596,16 +2646,6 @@ module cieza_ifu_tb;
 
   // reset phases
 
-  // Each side's clear of the crossing FIFOs, watched against its own clock
-  bind ifu_memory ifu_tb_clear_watch u_clear_watch (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .axi_clk    (axi_clk),
-    .axi_rst_n  (axi_rst_n),
-    .core_clear (core_fifo_rst_n),
-    .axi_clear  (axi_fifo_rst_n)
-  );
-
   // Edges of its own clock that one reset pulse covers, from one (a pulse
   // well under a cycle) to many
   function automatic int pulse_edges();
@@ -2754,12 +2794,8 @@ module cieza_ifu_tb;
     bench.watch_clears = 0;
   endtask
 
-  initial begin
-    wait (bench != null);
-    void'($urandom(seed));
-    @(posedge rst_n);
-    step(2);
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "single": test_single();
       "refill": test_refill();
@@ -2776,8 +2812,21 @@ module cieza_ifu_tb;
       "decode_order": test_decode_order();
       "burst_last": test_burst_last();
       "reset_phase": test_reset_phase();
-      default: bench.fail($sformatf("unknown test %s", test_name));
+      default: bench.fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    wait (bench != null);
+    foreach (test_names[i]) begin
+      void'($urandom(seed));
+      if (i == 0)
+        @(posedge rst_n);
+      else
+        next_test(test_names[i]);
+      step(2);
+      run_test(test_names[i]);
+    end
     end_run();
   end
 

@@ -48,7 +48,7 @@ module ifu_tb_axi_memory (
     logic [63:0] rdata;
     logic [1:0] rresp;
     bit rlast;
-    if (agent == null && bench != null)
+    if (bench != null && (agent == null || agent.bench != bench))
       agent = new(bench);
     if (agent != null && !bench.finished) begin
       agent.axi_edge(axi_rst_n, rst_n, rst_n_before, m_axi_arvalid, m_axi_araddr, m_axi_arid, m_axi_arlen,

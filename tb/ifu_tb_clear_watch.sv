@@ -7,7 +7,9 @@
 // Either may change only at a rising edge of its own clock, or together with
 // its own reset pin, whose release is synchronous to that clock. A change is
 // checked at the next falling edge, once every event of its time step has
-// been seen. The testbench binds this module into ifu_memory, so a flat
+// been seen. The bind at the end of this file places it in ifu_memory. It
+// reaches inside the design, so it is built with the testbench only for the
+// project's reset clear check and not in sign-off's bench, and a flat
 // netlist has no copy of it.
 module ifu_tb_clear_watch (
   input logic clk,
@@ -123,3 +125,12 @@ module ifu_tb_clear_watch (
   end
 
 endmodule
+
+bind ifu_memory ifu_tb_clear_watch u_clear_watch (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .axi_clk    (axi_clk),
+  .axi_rst_n  (axi_rst_n),
+  .core_clear (core_fifo_rst_n),
+  .axi_clear  (axi_fifo_rst_n)
+);
