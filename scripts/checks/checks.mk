@@ -8,10 +8,10 @@ SCAN_NETLIST := $(CHECKS)/scan/cieza_ifu.v
 SCAN_ORDER := $(LAYOUT)/reports/scan_chains.txt
 EXPECT_FAILURE := tests/cases/checks/expect_failure.sh
 
-.PHONY: checks check-scan-shift check-reset check-clocks check-clocks-routed check-targets \
-	check-memory-pins checks-bad-inputs
+.PHONY: checks check-scan-shift check-reset check-reset-clears check-clocks check-clocks-routed \
+	check-targets check-memory-pins checks-bad-inputs
 
-checks: check-memory-pins check-scan-shift check-reset check-clocks check-targets
+checks: check-memory-pins check-scan-shift check-reset check-reset-clears check-clocks check-targets
 
 STA ?= sta
 KIT_ORIGINAL_LIBS := $(foreach macro,$(KIT_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
@@ -43,6 +43,17 @@ check-scan-shift: scripts/checks/scan_shift.py $(SCAN_NETLIST) $(SIM_MODELS)
 check-reset: scripts/checks/reset_x.py scripts/checks/reset_x_tb.sv $(SYNTH_RTL) $(SIM_MODELS)
 	$(PYTHON_EXE) scripts/checks/reset_x.py --rtl "$(SYNTH_RTL)" --sim "$(SIM)" \
 		--models "$(SIM_MODELS)" --threads $(THREADS) --work $(CHECKS)/reset/good
+
+# Crossing FIFO clears against their own clocks, in reset_phase with the
+# watch bound into the design, which sign-off's bench may not hold. The
+# sources come from CHECK_DESIGN, so that an ECO tree's design.json runs it
+# on the tree.
+CHECK_DESIGN ?= design.json
+CHECK_RESET_SEEDS ?= 1 2 3
+check-reset-clears: scripts/checks/reset_clears.py $(CHECK_DESIGN) $(SIM_MODELS)
+	$(PYTHON_EXE) scripts/checks/reset_clears.py --design $(CHECK_DESIGN) --build "$(SIM_TWO_STATE)" \
+		--models "$(SIM_MODELS)" --seeds "$(CHECK_RESET_SEEDS)" \
+		--work $(CHECKS)/reset_clears/$(subst /,_,$(basename $(CHECK_DESIGN)))
 
 # Clock arrival after the tree, one corner per session
 check-clocks: scripts/checks/clock_report.tcl $(CHECK_CTS_DB)
