@@ -660,6 +660,13 @@ module cieza_ifu_tb;
     bench.resteer(1, SLOT_LINE);
     bench.resteer(0, SLOT_CODE);
     step(200);
+
+    // Thread 0 comes round its loop once before the trials, so that the
+    // resteer after its first, untrained jump back falls outside them.
+    for (int i = 0; i < 1000 && seen(SLOT_CODE) < 2; i++)
+      step();
+    require(seen(SLOT_CODE) >= 2, "thread 0 did not come round its loop before the trials");
+    step(20);
     foreach (SLOT_OFFSETS[i]) begin
       for (int op = 0; op < 2; op++) begin
         name = op == 0 ? "lock" : "unlock";
