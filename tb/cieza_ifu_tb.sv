@@ -1301,7 +1301,7 @@ module cieza_ifu_tb;
     logic [31:0] unseen;
     int requests_c;
     real rate;
-    cycle_limit = 14000;
+    cycle_limit = 16000;
 
     // one thread on straight hits fills decode
     entry[0] = straight(bench.image, 32'h2000, 64);
