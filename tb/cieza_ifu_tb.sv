@@ -1732,6 +1732,7 @@ module cieza_ifu_tb;
   localparam logic [31:0] RECORD_CHAIN = 32'h0002_0000;
   localparam int RECORD_JUMPS = 8;
   localparam int RECORD_GAP = 64;
+  localparam int RECORD_LAP = 400;
   localparam int RECORD_THREAD = 3;
 
   task automatic full_record_queue();
@@ -1742,6 +1743,8 @@ module cieza_ifu_tb;
     longint records_before;
     longint instructions_before;
     longint started[THREADS];
+    logic [31:0] tail;
+    int tail_count;
     int laps;
     cycle_limit = bench.cycle + 8000;
     bench.ready_percent = 100;
@@ -1756,15 +1759,24 @@ module cieza_ifu_tb;
     step(2000);
     require(seen(chain + 32'h20 * (RECORD_JUMPS - 1), 1) > 0, "the chain of jumps was not folded");
 
-    // the measured window
+    // The measured window opens and closes just after a transfer of the
+    // chain's tail instruction. A lap's head record then falls inside it
+    // exactly when its tail does, wherever the window starts.
+    tail = chain + 32'h20 * RECORD_JUMPS;
+    tail_count = seen(tail);
+    for (int i = 0; i < RECORD_LAP && seen(tail) == tail_count; i++)
+      step();
+    require(seen(tail) > tail_count, "no lap of the chain ended before the window");
     for (int t = 0; t < THREADS; t++)
       started[t] = done(t);
     records_before = seen(chain, 1);
-    instructions_before = seen(chain + 32'h20 * RECORD_JUMPS);
+    instructions_before = seen(tail);
     items = bench.thread_items[RECORD_THREAD];
     last_transfer = bench.cycle;
     worst_gap = 0;
-    for (int i = 0; i < 3000; i++) begin
+    for (int i = 0; i < 3000 + RECORD_LAP; i++) begin
+      if (i == 3000)
+        tail_count = seen(tail);
       step();
       if (bench.thread_items[RECORD_THREAD] != items) begin
         items = bench.thread_items[RECORD_THREAD];
@@ -1772,8 +1784,11 @@ module cieza_ifu_tb;
       end
       if (bench.cycle - last_transfer > worst_gap)
         worst_gap = bench.cycle - last_transfer;
+      if (i >= 3000 && seen(tail) != tail_count)
+        break;
     end
-    laps = seen(chain + 32'h20 * RECORD_JUMPS) - instructions_before;
+    require(seen(tail) > tail_count, "no lap of the chain ended after the window");
+    laps = seen(tail) - instructions_before;
     $display("full record queue: %0d laps, %0d records at the chain's head, longest gap %0d cycles", laps,
              seen(chain, 1) - records_before, worst_gap);
     require(worst_gap <= RECORD_GAP,
