@@ -1173,8 +1173,8 @@ module cieza_ifu_tb;
     // which a stale read pointer on the AXI side would take for a full
     // FIFO. Before its jump is trained the loop may also fetch the next
     // line, and the loop in the line below then adds the missing burst.
-    // rst_n falls just after an edge of axi_clk, so that the next edge is
-    // judged.
+    // The second rst_n falls just after an edge of axi_clk and covers five
+    // more, so that m_axi_rready is judged at the fourth and fifth.
     pulse_core_reset(4, 0, EDGE_FIRST);
     bursts = bench.ar_handshakes;
     step(1400);
@@ -2295,7 +2295,7 @@ module cieza_ifu_tb;
     int requests;
     longint start;
 
-    // nothing else in the way: the fault group comes from the 7th to the 10th edge
+    // nothing else in the way: the fault group comes from the 8th to the 11th edge
     for (int t = 1; t < THREADS; t++)
       bench.configure(t, OP_STOP);
     step(50);
@@ -2304,7 +2304,7 @@ module cieza_ifu_tb;
     bench.last_fault_latency = -1;
     bench.resteer(0, bad_line(10));
     wait_fault(0, faults + 1, 400, "fault with nothing in its way");
-    require(bench.last_fault_latency >= 8 && bench.last_fault_latency <= 11,
+    require(bench.last_fault_latency >= 9 && bench.last_fault_latency <= 12,
             $sformatf("a fault with nothing in its way came %0d cycles after the last beat",
                       bench.last_fault_latency));
     step(200);

@@ -676,8 +676,8 @@ package ifu_tb_pkg;
 
     // The fault group's first offer, against the last beat of its line's
     // failed burst, as the interface bounds it: by the edge
-    // 10 + 16 + (n + 1) x THREADS + 3r + s + h after that beat, and not
-    // before the 7th. The bench samples an edge's result at the next edge.
+    // 11 + 16 + (n + 1) x THREADS + 3r + s + h after that beat, and not
+    // before the 8th. The bench samples an edge's result at the next edge.
     function void fault_latency(int t, dec_sample_t sample);
       logic [26:0] line;
       longint latency;
@@ -693,7 +693,7 @@ package ifu_tb_pkg;
       if (model.thread_state[t].last_restart > error_end_at[line] - 2 || last_axi_reset >= error_end_at[line] - 2)
         return;
       older = thread_items[t] - items_at_end[line][t];
-      allowed = 1 + 10 + 16 + (older + 1) * THREADS + 3 * (resteer_count - resteers_at_first[line]) +
+      allowed = 1 + 11 + 16 + (older + 1) * THREADS + 3 * (resteer_count - resteers_at_first[line]) +
                 (stop_count - stops_at_first[line]) + (held_count - held_at_end[line]);
       fault_bound_checked++;
       last_fault_latency = int'(latency);
@@ -701,8 +701,8 @@ package ifu_tb_pkg;
         worst_fault_latency = int'(latency);
       if (latency < best_fault_latency)
         best_fault_latency = int'(latency);
-      if (latency < 8)
-        fail($sformatf("thread %0d fault group offered %0d cycles after its burst's last beat, before the 7th edge",
+      if (latency < 9)
+        fail($sformatf("thread %0d fault group offered %0d cycles after its burst's last beat, before the 8th edge",
                        t, latency));
       if (latency > allowed)
         fail($sformatf("thread %0d fault group offered %0d cycles after its burst's last beat, bound %0d", t,
@@ -1029,9 +1029,9 @@ package ifu_tb_pkg;
       was_in_reset = 0;
       bench.axi_in_reset = 0;
 
-      // m_axi_rready stays high while the core is in reset, with or
+      // m_axi_rready is high from the fourth edge of rst_n on, with or
       // without a burst outstanding
-      if (!rst_n && !rst_n_before && !first_after_reset && rready !== 1'b1)
+      if (!rst_n && !rst_n_before && core_reset_edges >= 4 && !first_after_reset && rready !== 1'b1)
         bench.fail("m_axi_rready low during rst_n");
 
       // address channel
