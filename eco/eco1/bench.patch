@@ -1,6 +1,6 @@
 --- a/tb/cieza_ifu_tb.sv
 +++ b/tb/cieza_ifu_tb.sv
-@@ -402,6 +402,9 @@
+@@ -452,6 +452,9 @@
      logic [31:0] entry[THREADS];
      longint started[THREADS];
      real rate;
@@ -10,7 +10,7 @@
      cycle_limit = 14000;
  
      // resteers, with loop exits that mispredict
-@@ -440,6 +443,25 @@
+@@ -490,6 +493,25 @@
      $display("decode cycles with two instructions %0d", bench.window_two);
      $display("decode cycles with one instruction %0d", bench.window_one);
      $display("decode cycles with no instruction %0d", bench.window_none);
@@ -36,7 +36,7 @@
    endtask
  
    task automatic test_single();
-@@ -840,6 +862,148 @@
+@@ -1058,6 +1080,148 @@
      bench.ready_percent = 80;
      bench.configure(2, OP_STOP);
      step(300);

@@ -1,6 +1,6 @@
 --- a/tb/cieza_ifu_tb.sv
 +++ b/tb/cieza_ifu_tb.sv
-@@ -588,10 +588,10 @@
+@@ -638,10 +638,10 @@
  
    // Lock and unlock writes at offsets around a resteer of thread 0, alone.
    // The target is the last slot of its group, so the first offer holds one
@@ -15,7 +15,7 @@
    localparam logic [31:0] SLOT_CODE = 32'h1_c000;
    localparam logic [31:0] SLOT_LINE = 32'h1_c400;
    localparam int SLOT_OFFSETS[9] = '{-6, -5, -4, -3, -2, -1, 1, 2, 3};
-@@ -631,9 +631,9 @@
+@@ -688,9 +688,9 @@
          end
          step(30);
          restart = bench.restart_at[0];
@@ -27,7 +27,7 @@
                            name, SLOT_OFFSETS[i],
                            bench.offered_at.exists(first) ? bench.offered_at[first] - restart : -1,
                            bench.offered_at.exists(second) ? bench.offered_at[second] - restart : -1));
-@@ -1239,7 +1239,6 @@
+@@ -1296,7 +1296,6 @@
    task automatic test_review_fetch();
      logic [31:0] entry[THREADS];
      logic [31:0] spin_at[THREADS];
@@ -35,7 +35,7 @@
      logic [31:0] missing;
      logic [31:0] unseen;
      int requests_c;
-@@ -1265,10 +1264,10 @@
+@@ -1322,10 +1321,10 @@
      for (int i = 0; i < 4; i++) begin
        bench.ready_percent = 0;
        step(1 + i);
@@ -48,7 +48,7 @@
        bench.ready_percent = 100;
        step(20);
      end
-@@ -1282,7 +1281,7 @@
+@@ -1339,7 +1338,7 @@
      step(1200);
      for (int i = 0; i < 6; i++) begin
        wait_beat(400);
@@ -57,7 +57,7 @@
        bench.resteer(0, entry[0]);
        step(30 + 7 * i);
      end
-@@ -1332,18 +1331,19 @@
+@@ -1389,18 +1388,19 @@
      require(bench.requests_of(LINE_C) == requests_c, "the lock was not written behind spinning threads");
      require(bench.requests_of(LINE_B) > 1, "the lines of the locked set did not compete");
  
@@ -87,7 +87,7 @@
    function automatic void stop_all();
      for (int t = 0; t < THREADS; t++)
        bench.configure(t, OP_STOP);
-@@ -1355,14 +1355,236 @@
+@@ -1412,14 +1412,236 @@
                        bench.last_latency[thread], cycles));
    endtask
  
@@ -327,7 +327,7 @@
    task automatic held_restarts(logic [31:0] quiet[THREADS]);
      longint held;
      cycle_limit = bench.cycle + 2000;
-@@ -1383,18 +1605,18 @@
+@@ -1440,18 +1662,18 @@
        bench.resteer(1, quiet[1] + 32'h40 * i);
        bench.resteer(4, quiet[4] + 32'h40 * i);
        bench.ready_percent = 100;
@@ -350,7 +350,7 @@
      end
      stop_all();
      step(20);
-@@ -1466,7 +1688,7 @@
+@@ -1523,7 +1745,7 @@
      bench.ready_percent = 100;
      step(20);
      for (int i = 0; i < 4; i++) begin
@@ -359,7 +359,7 @@
        bench.resteer(1, chain + 32'h40);
        step(40 + 3 * i);
      end
-@@ -1619,7 +1841,7 @@
+@@ -1676,7 +1898,7 @@
      int missed[THREADS];
      int homes[THREADS];
      ex_packet_t packet;
@@ -370,7 +370,7 @@
      step(20);
 --- a/tb/ifu_tb_pkg.sv
 +++ b/tb/ifu_tb_pkg.sv
-@@ -240,7 +240,7 @@
+@@ -278,7 +278,7 @@
        end
        worst_latency = -1;
        qualified_resteers = 0;
