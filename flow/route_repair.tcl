@@ -122,6 +122,38 @@ set before [net_pins $block]
 # global routing: here it resized 26,366 cells, and the 13,683 nets routed
 # again left setup 0.7 ns worse and 515 antenna faults.
 global_route -start_incremental
+
+# A routed net along a memory's edge is not split again by repair, which only
+# resizes its driver, and on layout L28 the data inputs at the far end of the
+# westmost memory kept up to 0.627 ns. Each memory input still past its limit
+# gets a buffer of its own just outside the pin's edge, which repair then sizes.
+set dbu [$block getDbUnitsPerMicron]
+set pin_buffers 0
+foreach pin [get_pins -quiet $memory_input_pins] {
+  if {[get_property $pin slew_max] <= $memory_input_slew * (1.0 - $slew_margin / 100.0)} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set pin_box [$iterm getBBox]
+  set macro_box [[$iterm getInst] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  if {[$pin_box yMin] <= [$macro_box yMin]} {
+    set y [expr {[$macro_box yMin] / double($dbu) - 3.0}]
+  } elseif {[$pin_box yMax] >= [$macro_box yMax]} {
+    set y [expr {[$macro_box yMax] / double($dbu) + 3.0}]
+  } elseif {[$pin_box xMin] <= [$macro_box xMin]} {
+    set x [expr {[$macro_box xMin] / double($dbu) - 3.0}]
+  } else {
+    set x [expr {[$macro_box xMax] / double($dbu) + 3.0}]
+  }
+  insert_buffer -buffer_cell $memory_pin_buffer -load_pins [list [get_full_name $pin]] \
+    -location [list $x $y] -buffer_name memory_pin -net_name memory_pin
+  incr pin_buffers
+}
+puts "$pin_buffers memory inputs past [expr {$memory_input_slew * (1.0 - $slew_margin / 100.0)}] ns\
+  buffered beside their pins"
+
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 release_strays $block

@@ -297,6 +297,11 @@ set layer_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
 set route_with_overflow 1
 set route_passes 16
 set diode_cell sky130_fd_sc_hd__diode_2
+# The memories' data, select and write-enable inputs, which their views hold
+# to 0.5 ns, and the buffer that routed repair puts right beside one of them
+set memory_input_pins {u_*.u_macro/din0* u_*.u_macro/csb0 u_*.u_macro/web0 u_*.u_macro/csb1}
+set memory_input_slew 0.5
+set memory_pin_buffer sky130_fd_sc_hd__buf_4
 set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 # Extraction takes the kit's worst-case rules, as sign-off does at the slow
