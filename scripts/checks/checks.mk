@@ -93,6 +93,11 @@ check-targets: scripts/checks/design_targets.tcl flow/settings.tcl $(CHECK_SCAN_
 
 # Each check once more on its bad input, where it must fail
 checks-bad-inputs: $(SCAN_NETLIST) $(SIM_MODELS) $(SYNTH_RTL) $(CHECK_SCAN_DB) $(CHECK_ROUTED_DB)
+	$(PYTHON_EXE) tests/cases/checks/clears_bad_tree.py --design design.json --out $(CHECKS)/bad/clears
+	$(EXPECT_FAILURE) $(CHECKS)/bad/reset_clears.log 'core_fifo_rst_n went to 0 at' \
+		$(PYTHON_EXE) scripts/checks/reset_clears.py --design $(CHECKS)/bad/clears/design.json \
+		--build "$(SIM_TWO_STATE)" --models "$(SIM_MODELS)" --seeds "$(CHECK_RESET_SEEDS)" \
+		--work $(CHECKS)/bad/reset_clears
 	$(EXPECT_FAILURE) $(CHECKS)/bad/memory_pins.log 'din0\[[0-9]+\] has no limit under 1.0 ns' \
 		env CHECK_LIBS="$(KIT_ORIGINAL_LIBS)" CHECK_DIR=$(CHECKS)/bad/memory_pins $(STA) -no_splash -exit \
 		scripts/checks/memory_pin_limits.tcl
