@@ -101,8 +101,8 @@ ci:
 	scripts/ci.sh
 
 # The block from this checkout to GDS, then the sign-off command and the
-# project's own checks, and the same for each ECO revision on the base's
-# routed layout. The revisions' netlists are synthesized beside the base
+# project's own checks, the reset clear watch on each ECO revision's tree, and
+# the same for each ECO revision on the base's routed layout. The revisions' netlists are synthesized beside the base
 # layout. The checks and the revisions' layouts run one after the other,
 # because each make refreshes the base's stage digests and two at once
 # collide on them. Sign-off runs, each in a folder of its own, also go one at
@@ -119,6 +119,10 @@ signoff:
 	signoff run signoff/cieza_ifu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
 	wait $$synth || { status=1; tail -n 20 build/eco_synth.log; }; \
 	$(MAKE) checks || status=1; \
+	for revision in eco1 eco2; do \
+		$(MAKE) $$revision-tree > /dev/null && \
+		$(MAKE) check-reset-clears CHECK_DESIGN=build/$$revision/tree/design.json || status=1; \
+	done; \
 	revisions=""; \
 	for revision in eco1 eco2; do \
 		if $(MAKE) $$revision-gds > build/$$revision-gds.log 2>&1; then \

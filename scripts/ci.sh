@@ -35,6 +35,7 @@ verdict() {
 step kit make kit
 step memory-pins make check-memory-pins
 step function verdict --only lock,design,bench,coverage,mutants --out "$out/function"
+step reset-clears make check-reset-clears
 step synthesis make synth
 step layout make gds report
 # The floorplan check passes here when each item that it fails stands in
