@@ -42,7 +42,7 @@
            default: ;
          endcase
        end
-@@ -672,6 +686,12 @@
+@@ -676,6 +690,12 @@
            return $sformatf("unknown record bits for branch at %h", {item.pc, 2'b00});
          if (!is_branch(item.instr))
            return $sformatf("record at %h holds a non-branch %h", {item.pc, 2'b00}, item.instr);
