@@ -71,7 +71,7 @@ $(eval $(call stage,11_cts,flow/cts.tcl flow/htree.tcl flow/query.tcl $(LAYOUT)/
 $(eval $(call stage,12_global_route,flow/global_route.tcl flow/htree.tcl flow/query.tcl $(LAYOUT)/11_cts.odb $(COMMON),global_route))
 $(eval $(call stage,13_antennas,flow/antennas.tcl $(LAYOUT)/12_global_route.odb $(COMMON),antennas))
 $(eval $(call stage,14_detail_route,flow/detail_route.tcl flow/query.tcl $(LAYOUT)/13_antennas.odb $(COMMON),detail_route))
-$(eval $(call stage,15_route_repair,flow/route_repair.tcl flow/query.tcl $(LAYOUT)/14_detail_route.odb $(COMMON),route_repair))
+$(eval $(call stage,15_route_repair,flow/route_repair.tcl flow/query.tcl flow/htree.tcl $(LAYOUT)/14_detail_route.odb $(COMMON),route_repair))
 $(eval $(call stage,15_enables,flow/enables.tcl $(LAYOUT)/15_route_repair.odb $(COMMON),enables))
 $(eval $(call stage,16_fill,flow/fill.tcl $(LAYOUT)/15_enables.odb $(COMMON),fill))
 $(eval $(call stage,final,flow/final.tcl flow/query.tcl $(LAYOUT)/16_fill.odb $(COMMON),final))

@@ -5,6 +5,7 @@ set corners {slow fast}
 set clock_tree_built 1
 source flow/load.tcl
 source flow/query.tcl
+source flow/htree.tcl
 
 # Every net's pins and their places, to find what the repair touches
 proc net_pins {block} {
@@ -122,6 +123,15 @@ set before [net_pins $block]
 # global routing: here it resized 26,366 cells, and the 13,683 nets routed
 # again left setup 0.7 ns worse and 515 antenna faults.
 global_route -start_incremental
+
+# The taps were balanced on the global routes, and on layout L28 the routed
+# trunks brought the westmost tap's registers out 0.64 ns before the latest,
+# past the 0.5 ns that sign-off allows between registers at the memories and
+# ports. Taps still early by more than the routed tolerance get delay cells
+# again, timed on the routes' own parasitics.
+set tap_nets [clock_taps $block]
+balance_taps $block $tap_nets [lsearch -all -inline -not [dict keys $tap_nets] axi_*] \
+  $clock_delay_cells $clock_routed_tap_tolerance {}
 
 # A routed net along a memory's edge is not split again by repair, which only
 # resizes its driver, and on layout L28 the data inputs at the far end of the

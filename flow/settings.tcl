@@ -253,6 +253,7 @@ set clock_root_inset 15
 # Taps whose trees come out earlier than the latest by more than the
 # tolerance (ns, slow corner) get delay cells from this list, largest first.
 set clock_tap_tolerance 0.08
+set clock_routed_tap_tolerance 0.25
 set clock_delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_1
   sky130_fd_sc_hd__clkdlybuf4s25_1
