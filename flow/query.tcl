@@ -334,3 +334,67 @@ proc eco2_room {block memories input_ns select_ns capture_ns} {
   }
   return $worst
 }
+
+# Nets with a pin past its slew or load limit on the timer's present
+# parasitics whose routed wire is more than `ratio` times the half perimeter
+# of their pins (and 100 um more): wires that went far round, which a route
+# of their own may shorten.
+proc detoured_limit_nets {block ratio} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set bterm [$block findBTerm $name]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      set net NULL
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      puts "limit pin $name: no routed net found"
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+      }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [[$net getWire] getLength]
+    set detoured [expr {$length > $ratio * $span + 100 * $dbu}]
+    puts [format "limit pin %s: net %s, %.1f um of wire for a half perimeter of %.1f um%s" \
+      $name [$net getName] [expr {double($length) / $dbu}] [expr {double($span) / $dbu}] \
+      [expr {$detoured ? ", routed again" : ""}]]
+    if {$detoured} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}

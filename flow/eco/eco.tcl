@@ -209,6 +209,35 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set antenna_nets [check_antennas -report_file $report_dir/antennas.rpt]
 
+# The incremental routes can send a net of the base far round a crowded
+# stretch. ECO 2 on layout L28 left the base's _19505_ at 291 fF behind
+# 1,114 um of wire for pins 312 um apart, and net13024 at 240 fF behind 877
+# um for 360 um, which the base routed in 334 and 383 um. Nets past a limit
+# on more than twice their half perimeter lose their wires and are routed
+# again on their own.
+set detour_ratio 2.0
+timed_extraction $rcx_file $report_dir/eco_limits.spef
+set detoured [detoured_limit_nets $block $detour_ratio]
+puts "[llength $detoured] nets past a limit on a detoured wire"
+if {[llength $detoured] > 0} {
+  global_route -start_incremental
+  foreach net $detoured {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_passes
+  route_violations_again $block $report_dir/route_drc.rpt 2 $route_passes
+  if {[check_antennas -report_file $report_dir/antennas.rpt] > 0} {
+    set locked [lock_base_cells $base_cells]
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    unlock_cells $locked
+    detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_passes
+  }
+  set antenna_nets [check_antennas -report_file $report_dir/antennas.rpt]
+  timed_extraction $rcx_file $report_dir/eco_limits.spef
+  puts "after the new routes: [llength [detoured_limit_nets $block $detour_ratio]] such nets"
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
