@@ -783,8 +783,9 @@ Defects of the routed base
 --------------------------
 
 These defects were found on the routed base and its two ECO revisions, which
-carry the same code, and each covering test fails on the unmended RTL and
-passes on the mend.
+carry the same code. Each covering test fails on the unmended RTL and passes
+on the mend, in the base and in both revisions' trees (run record *Base
+mends and layout L28*).
 
 .. list-table::
    :header-rows: 1
@@ -846,7 +847,11 @@ passes on the mend.
        The pointers cross through three flops, which moves the fault
        figures of O6-3 and O6-4 one edge later (the 8th to 11th edge, and a
        bound from 11).
-     - ``+test=reset_phase``
+     - ``make check-reset-clears``, the testbench's ``reset_phase`` with a
+       watch bound into the design that each clear changes only after an
+       edge of its own clock or with its own reset pin; the watch reaches
+       inside the design, so sign-off's bench runs ``reset_phase`` without
+       it, and its port-level checks alone pass on the unmended RTL
    * - D5
      - The constraints' comment claimed 0.5 ns at the memories' data, select
        and write-enable inputs, but nothing set it, so they were held to the
@@ -856,7 +861,8 @@ passes on the mend.
      - The run-time copies of the views state ``max_transition`` 0.5 on
        ``din0``, ``csb0``, ``web0`` and ``csb1``, in the layout's copy that
        repair reads and in a sign-off copy that keeps the address and mask
-       pins' 0.04 ns.
+       pins' 0.04 ns. The routed repair keeps a tenth of margin and puts a
+       buffer beside each memory input still over.
      - ``make check-memory-pins``, a check of the project and not a bench
        test, which reads the limits back from the timer and fails on the
        kit's own views, and sign-off's electrical check on the layout
