@@ -584,7 +584,10 @@ proc leaf_bound {net} {
 # the register takes the nearest leaf with room, and the log says so. The
 # leaf with the most room left, at any distance, came 403 um from ECO 1's
 # no_fold[3] on layout L27, and its clock pin reached 158.28 ps at tt. Only
-# where no leaf has room at all does the roomiest one serve.
+# where no leaf has room at all does the roomiest one serve. A register whose
+# leaf lies farther than 100 um moves beside the flop that it is chained
+# after: on layout L28 three of ECO 1's no_fold flops stayed 395 um from
+# their leaves, two of them on one, and 20 clock pins reached 194.53 ps.
 proc join_clocks_and_chains {} {
   global block new_registers synchronizer_first_stage eco_pins
   if {[llength $new_registers] == 0} {
@@ -645,6 +648,10 @@ proc join_clocks_and_chains {} {
       set successor [scan_successor $neighbour]
       if {$successor == "NULL"} {
         continue
+      }
+      if {$distance > 100 * $::dbu} {
+        $inst setLocation {*}[$neighbour getLocation]
+        $inst setPlacementStatus PLACED
       }
       attach [$inst findITerm CLK] $net
       set output [[$inst findITerm Q] getNet]
