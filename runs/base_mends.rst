@@ -146,14 +146,15 @@ ECO layouts on L28
 
 Both revisions' RTL and bench patches were regenerated against the mended
 base and apply with no offset. The patches of L27 stay in ``eco/l27/``,
-outside the build. ECO 1 changes 102 instances by the layout script's count
+outside the build. ECO 1 changes 81 instances by the layout script's count
+(after its new registers moved beside their clock leaves, commit ``1023239``)
 and ECO 2 387, after the script took 7 of setup repair's buffers off, both
 with no router violation. ECO 2's incremental routes first sent two base
 nets far round the crowded spine (``_19505_``: 1,114 um of wire for pins
 312 um apart, 291 fF against 209.7), and sign-off failed 15 slew and 2 load
 pins. The script now routes again every net past a limit on more than twice
 its half perimeter, after which ECO 2's electrical, clocks and frozen checks
-pass. Quick sign-off: ECO 1 setup -1.2665 ns on 348 endpoints, ECO 2 -2.1691
+pass. Whole sign-off: ECO 1 setup -1.2725 ns on 346 endpoints, ECO 2 -2.1691
 ns on 486 (``ex_target[5]`` to ``u_data_w1_s2.u_macro/addr1[3]``).
 
 ECO 2 training

@@ -1,10 +1,14 @@
 Release sign-off
 ================
 
-Layout L27 is the routed base of the current revision (commit
-``c9691fc``), layout L25 the base of release 1.2, layout L21 that of release
+Layout L28 is the routed base of the current revision (commit
+``a063f5e``, with the ECO layout fix of ``1023239``), layout L27 that of the
+run before it, layout L25 the base of release 1.2, layout L21 that of release
 1.1 (tag ``v1.1``), and layout L16 was the base of release 1.0 (tag
-``v1.0``). L27 differs from L25 in the decode port's resteer order (design
+``v1.0``). L28 differs from L27 in five mends of the RTL, the memory views
+and the constraints, and in the routed repair's buffers beside memory
+inputs and tap balance on the routes (run record *Base mends and layout
+L28*). L27 differs from L25 in the decode port's resteer order (design
 review E4), the shift mode's reset bound, the higher repair effort at the
 global route and in the routed repair rounds, and the removal of stacked
 buffers on paths that miss recovery (run records *Bench quality* and
@@ -16,6 +20,100 @@ SIGNOFF_ARGS=--record`` builds a release in a clean clone with an empty
 GDS and writes its views, runs the project's own checks, lays out ECO 1 and
 ECO 2 on the base's routed database, and runs the sign-off command on each,
 writing ``runs/signoff.csv``.
+
+Layout L28
+----------
+
+The run of commit ``a063f5e`` started at 09:00 on 2026-12-23 in a clean
+clone and ended with the ECO 2 sign-off at 10:25. A CI run of the same
+commit, beside it, passed 11 of 11 steps in 20 minutes and built the same
+base (final DEF sha256 ``d3ff7cc2...``), as did the flow's own build. The
+lock check needs the locked limits beside the clone, so it read N/A there;
+``signoff lock`` in the working checkout passes.
+
+ECO 1 failed the clock pins' slew in that run (20 pins over 150 ps at tt,
+worst ``no_fold[4]`` 194.53 ps): four of its new registers had joined clock
+leaves about 395 um away. The layout script now moves such a register
+beside the flop that it is chained after (commit ``1023239``), and ECO 1 was
+built again from a clean clone of that commit (the same base DEF) and given
+a whole sign-off run of its own, which ended at 10:39.
+
+.. list-table:: Sign-off of layout L28
+   :header-rows: 1
+
+   * - Figure
+     - Base (L28)
+     - ECO 1 (``1023239``)
+     - ECO 2
+   * - verdict
+     - OPEN, 28 checks pass
+     - OPEN, 28 checks pass
+     - OPEN, 24 checks pass
+   * - setup at ss, ``func``
+     - -1.2403 ns, 322 of 36,471 endpoints, 119.6 ns in all
+     - -1.2725 ns, 346 of 36,483, 131 ns
+     - -2.1691 ns, 486 of 36,493, 338.3 ns
+   * - hold, worst corner
+     - +0.028 ns
+     - +0.022 ns
+     - +0.032 ns
+   * - slew and load misses at ss
+     - 0
+     - 0
+     - 0
+   * - clock pins over 150 ps at tt
+     - 0, worst 140.32 ps
+     - 0, worst 140.32 ps
+     - 0, worst 140.32 ps
+   * - instances changed (layout script's count)
+     - n/a
+     - 81
+     - 387
+   * - bench
+     - 16 of 16
+     - 16 of 16
+     - 15 of 16 (``review_update``)
+   * - coverage, lines and branches
+     - 100%, 99.45%
+     - 100%, 99.46%
+     - open (a run fails)
+   * - mutants, all and control
+     - 28 of 30, 19 of 20 (3, 32 and 91 survive)
+     - 28 of 30, 19 of 20
+     - open (a run fails)
+   * - IR drop, ``VPWR`` and ``VGND``
+     - 1.33%, 1.29%
+     - 1.35%, 1.30%
+     - 1.35%, 1.33%
+   * - power at tt on the workload
+     - 232.1 mW
+     - 233.6 mW
+     - 234.2 mW
+   * - DRC, LVS, antenna, routing, equivalence
+     - pass
+     - pass
+     - pass
+
+The base's run ends::
+
+   OPEN  slack        47 of 48 items passed, 208 s
+           fail setup/func/ss_100C_1v60: -1.2403 ns (at least 0), u_counter.u_macro/dout1[3] to u_decode_out.source0[6]$_DFF_PN0_/D; 322 of 36471 endpoints miss, by 119.6 ns in all
+   SIGNOFF OPEN cieza_ifu (not signed off): 28 passed; open: slack; not applicable: lock, frozen, levels, faults, record
+
+The ECO 1 run of ``1023239`` ends::
+
+   SIGNOFF OPEN cieza_ifu-eco1 (not signed off): 28 passed; open: slack; not applicable: lock, rebuilt, levels, faults, record
+
+The ECO 2 run ends::
+
+   SIGNOFF OPEN cieza_ifu-eco2 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, slack; not applicable: lock, rebuilt, levels, faults, record
+
+ECO 2's bench, gate-level, coverage and mutant items are open on
+``+test=review_update`` alone, whose cause is in run record *Base mends and
+layout L28*. The base's mutants 3 and 32 are new survivors of this draw: 3
+(``u_fetch.miss_first[2]`` stuck at 1 where it releases a waiting thread)
+wastes fetch slots without changing an output of the bench's tests, and 32
+was not analysed.
 
 Layout L27
 ----------

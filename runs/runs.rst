@@ -459,3 +459,33 @@ stand beside this table.
      - 0 (sign-off)
      - 856,140 (base, sign-off)
      - *Release sign-off*, *ECO layout*
+   * - T2: L27's RTL with the memories' data, select and write-enable inputs held to 0.5 ns in the views
+     - ``27877c5`` with ``51fe540`` reverted
+     - GDS (flow), sign-off slack and electrical
+     - -1.678 (flow); sign-off -1.8275
+     - -375.4 (sign-off)
+     - n/a
+     - n/a
+     - 0 (router)
+     - n/a
+     - *Base mends and layout L28*
+   * - L28: the five base mends, a routed repair margin, buffers beside memory inputs, taps balanced on the routes
+     - ``a063f5e``
+     - GDS (flow), sign-off slack, electrical and clocks
+     - -1.657 (flow, with the ECO 2 room's bound); sign-off -1.2403
+     - -246.0 (flow); -119.6 (sign-off)
+     - +0.015 (flow)
+     - 8,087 tracks
+     - 0 (router)
+     - n/a
+     - *Base mends and layout L28*
+   * - release: ``make signoff`` in a clean clone on layout L28, base and both revisions
+     - ``a063f5e``
+     - GDS of all three, whole sign-off runs
+     - sign-off -1.2403 (base), -2.1691 (ECO 2); ECO 1 -1.2725 in its own whole run of ``1023239``
+     - -119.6 (base, sign-off)
+     - +0.028 (sign-off)
+     - 8,087 tracks (base)
+     - 0 (sign-off)
+     - 846,299 (base, sign-off)
+     - *Release sign-off*, *Base mends and layout L28*
