@@ -261,8 +261,10 @@ counters, in 1,024 cycles, during which all fetches miss and refills wait.
        it. From a few ``axi_clk`` edges after ``rst_n`` falls, it takes and
        drops every beat of its outstanding bursts with ``m_axi_rready``
        high.
-     - No new AXI request is issued. A resteer in the first cycle after the
-       release is taken.
+     - No new AXI request is issued, apart from one made just before the
+       fall, which can still appear at the first three edges of ``axi_clk``
+       after it and whose beats are dropped. A resteer in the first cycle
+       after the release is taken.
    * - ``axi_rst_n`` alone
      - ``m_axi_arvalid`` and ``m_axi_rready`` are 0. The refill in progress
        is abandoned and its line is left invalid, and the other threads keep

@@ -686,17 +686,22 @@ group is offered after the release. While
    before it arrives afterwards.
 
 ``rst_n`` alone
-   The AXI side keeps a presented request until ``m_axi_arready``, then takes
-   and drops every beat of its outstanding bursts, and issues no new request
-   until ``rst_n`` has risen. ``m_axi_rready`` is 1 at every edge of
-   ``axi_clk`` while ``rst_n`` is low, from the fourth edge after it falls,
-   whether or not a burst is outstanding. At the first two edges, and at the
-   third when ``rst_n`` falls too close before the first to be taken at it,
-   it can be 0 while the unit's beat buffer is full. No beat of a burst that was
-   outstanding when ``rst_n`` fell is written into a line, even after a pulse
-   of ``rst_n`` so short that no edge of ``axi_clk`` falls within it, so the
-   next miss of that line is served by one new burst. A resteer in the first
-   cycle after ``rst_n`` rises is taken.
+   The AXI side keeps a presented request until ``m_axi_arready``, then
+   takes and drops every beat of its outstanding bursts. A request that the
+   unit made just before ``rst_n`` fell can still be raised at the first two
+   edges of ``axi_clk`` after the fall, and at the third when ``rst_n``
+   falls too close before the first to be taken at it, even when a shorter
+   pulse has already ended. Its beats are dropped like those of the other
+   outstanding bursts. No other request is issued until ``rst_n`` has risen.
+   ``m_axi_rready`` is 1 at every edge of ``axi_clk`` while ``rst_n`` is
+   low, from the fourth edge after it falls, whether or not a burst is
+   outstanding. At the first two edges, and at the third when ``rst_n``
+   falls too close before the first to be taken at it, it can be 0 while the
+   unit's beat buffer is full. No beat of a burst that was outstanding when
+   ``rst_n`` fell is written into a line, even after a pulse of ``rst_n`` so
+   short that no edge of ``axi_clk`` falls within it, so the next miss of
+   that line is served by one new burst. A resteer in the first cycle after
+   ``rst_n`` rises is taken.
 
 ECO 1 revision: no-fold bit
 ---------------------------
