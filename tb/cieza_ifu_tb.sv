@@ -1806,6 +1806,225 @@ module cieza_ifu_tb;
     step(20);
   endtask
 
+  // Return stack depth and written entries. Every thread loops over calls
+  // nested within its stack, at its own depth and pointer base, and once
+  // trained each of its returns folds at every depth. After a reset, each
+  // thread is resteered onto a trained return with every pointer value in
+  // turn. The return folds exactly when the entry at that pointer has been
+  // written since rst_n, and then to the address written there.
+  localparam logic [31:0] DEPTH_LOOPS = 32'h0001_0000;
+  localparam logic [31:0] STACK_PROBES = 32'h0003_0000;
+  localparam int DEPTH_LEVELS = 15;
+  localparam int DEPTH_WINDOW = 900;
+
+  function automatic logic [31:0] level_return(int level);
+    return DEPTH_LOOPS + 32'h100 + 32'h20 * level + 32'h1c;
+  endfunction
+
+  task automatic test_return_depth();
+    cycle_limit = 9000;
+    bench.ready_percent = 100;
+    nested_depths();
+    stack_probes();
+  endtask
+
+  // Threads share one chain of levels, and thread t enters it at level t,
+  // so its calls nest 15 - t deep.
+  task automatic nested_depths();
+    logic [31:0] loop_at[THREADS];
+    int laps[THREADS];
+    int missed[THREADS];
+    int folds[DEPTH_LEVELS];
+    int level_missed[DEPTH_LEVELS];
+    bit warm;
+    void'(nested(bench.image, DEPTH_LOOPS, DEPTH_LEVELS));
+    for (int t = 0; t < THREADS; t++) begin
+      loop_at[t] = DEPTH_LOOPS + 32'h20 * t;
+      if (t > 0)
+        void'(call_loop(bench.image, loop_at[t], DEPTH_LOOPS + 32'h100 + 32'h20 * t));
+      bench.resteer(t, loop_at[t], 4'(3 * t));
+    end
+
+    // warm-up of three laps
+    warm = 0;
+    for (int i = 0; i < 4000 && !warm; i++) begin
+      step();
+      warm = 1;
+      for (int t = 0; t < THREADS; t++)
+        if (seen(loop_at[t] + 32'h10) < 3)
+          warm = 0;
+    end
+    require(warm, "nested calls: some thread did not finish three laps");
+
+    for (int t = 0; t < THREADS; t++) begin
+      laps[t] = seen(loop_at[t] + 32'h10);
+      missed[t] = bench.model.thread_state[t].mispredicts;
+    end
+    for (int level = 0; level < DEPTH_LEVELS; level++) begin
+      folds[level] = seen(level_return(level), 1);
+      level_missed[level] = bench.mispredicts_at(word_addr_t'(level_return(level) >> 2));
+    end
+    step(DEPTH_WINDOW);
+    for (int t = 0; t < THREADS; t++) begin
+      missed[t] = bench.model.thread_state[t].mispredicts - missed[t];
+      require(missed[t] == 0, $sformatf("thread %0d mispredicted %0d times over nested calls %0d deep", t,
+                                        missed[t], DEPTH_LEVELS - t));
+      require(seen(loop_at[t] + 32'h10) - laps[t] >= 2,
+              $sformatf("thread %0d made fewer than two laps of its nested calls in %0d cycles", t, DEPTH_WINDOW));
+    end
+    for (int level = 0; level < DEPTH_LEVELS; level++) begin
+      level_missed[level] = bench.mispredicts_at(word_addr_t'(level_return(level) >> 2)) - level_missed[level];
+      require(level_missed[level] == 0 && seen(level_return(level), 1) > folds[level],
+              $sformatf("return of level %0d mispredicted %0d times", level, level_missed[level]));
+    end
+  endtask
+
+  // One round of probes, every thread with its pointer at the same entry. A
+  // return whose entry was never written must reach decode as an
+  // instruction. Its real target is the next instruction, so it needs no
+  // resteer.
+  task automatic probe_entry(int entry, logic [31:0] return_at[THREADS],
+                             logic [31:0] value[THREADS][RAS_ENTRIES], bit written[THREADS][RAS_ENTRIES]);
+    logic [31:0] target;
+    int records[THREADS];
+    int plain[THREADS];
+    int missed[THREADS];
+    bit arrived;
+    for (int t = 0; t < THREADS; t++) begin
+      records[t] = seen(return_at[t], 1);
+      plain[t] = seen(return_at[t]);
+      missed[t] = bench.mispredicts_at(word_addr_t'(return_at[t] >> 2));
+      target = written[t][entry] ? value[t][entry] : return_at[t] + 32'h4;
+      bench.model.thread_state[t].call_stack.push_back(word_addr_t'(target >> 2));
+      bench.resteer(t, return_at[t], 4'(entry));
+    end
+    arrived = 0;
+    for (int i = 0; i < 400 && !arrived; i++) begin
+      step();
+      arrived = 1;
+      for (int t = 0; t < THREADS; t++)
+        if (seen(return_at[t]) + seen(return_at[t], 1) == plain[t] + records[t])
+          arrived = 0;
+    end
+    require(arrived, $sformatf("return probes on stack entry %0d did not all reach decode", entry));
+    for (int t = 0; t < THREADS; t++)
+      if (written[t][entry])
+        require(seen(return_at[t], 1) == records[t] + 1 && seen(return_at[t]) == plain[t] &&
+                bench.mispredicts_at(word_addr_t'(return_at[t] >> 2)) == missed[t],
+                $sformatf("thread %0d: return on stack entry %0d, written with %h, did not fold there", t, entry,
+                          value[t][entry]));
+      else
+        require(seen(return_at[t]) == plain[t] + 1 && seen(return_at[t], 1) == records[t],
+                $sformatf("thread %0d: return folded on stack entry %0d, never written since rst_n", t, entry));
+  endtask
+
+  // resteer after a call that was not folded, whose link lands at value
+  function automatic void link_write(int t, int entry, logic [31:0] target, logic [31:0] value);
+    ex_packet_t packet;
+    packet = bench.blank(t);
+    packet.kind = KIND_RESTEER;
+    packet.pc = word_addr_t'((value - 32'h4) >> 2);
+    packet.target = target[31:2];
+    packet.ras = 4'(entry - 1);
+    packet.ras_push = 1;
+    bench.send(packet);
+  endfunction
+
+  task automatic stack_probes();
+    logic [31:0] region;
+    logic [31:0] call_at[THREADS];
+    logic [31:0] spin_at[THREADS];
+    logic [31:0] return_at[THREADS];
+    logic [31:0] landing[THREADS];
+    logic [31:0] value[THREADS][RAS_ENTRIES];
+    bit written[THREADS][RAS_ENTRIES];
+    int first[THREADS];
+    int records[THREADS];
+    bit folded;
+
+    // Calls sit at the start of each region, so that no wrong path running
+    // on from other code folds one and writes an entry.
+    for (int t = 0; t < THREADS; t++) begin
+      region = home(t, STACK_PROBES + 32'h200 * t);
+      call_at[t] = region;
+      spin_at[t] = region + 32'h40;
+      return_at[t] = region + 32'h80;
+      landing[t] = region + 32'h100;
+      bench.image.org(call_at[t]);
+      bench.image.call(spin_at[t]);
+      bench.image.alu(3);
+      bench.image.jump(spin_at[t]);
+      void'(spin(bench.image, spin_at[t]));
+      bench.image.org(return_at[t]);
+      bench.image.ret();
+      bench.image.alu(3);
+      bench.image.jump(spin_at[t]);
+      bench.image.org(landing[t]);
+      for (int entry = 0; entry < RAS_ENTRIES; entry++) begin
+        bench.image.jump(spin_at[t]);
+        value[t][entry] = landing[t] + 32'h4 * entry;
+        written[t][entry] = 0;
+      end
+    end
+
+    // reset, clear, then train the returns and calls
+    for (int t = 0; t < THREADS; t++)
+      bench.configure(t, OP_STOP);
+    step(20);
+    pulse_core_reset(4, 0, spin_at[0]);
+    for (int t = 1; t < THREADS; t++)
+      bench.resteer(t, spin_at[t]);
+    step(1100);
+    for (int t = 0; t < THREADS; t++) begin
+      update(t, return_at[t], return_at[t] + 32'h4, 1, TYPE_RETURN, 4'd0, 0);
+      update(t, call_at[t], spin_at[t], 1, TYPE_JAL, 4'd0, 0);
+    end
+    step(40);
+
+    // nothing written since rst_n
+    for (int entry = 0; entry < RAS_ENTRIES; entry++)
+      probe_entry(entry, return_at, value, written);
+
+    // three entries per thread, by a folded call and two link writes
+    for (int t = 0; t < THREADS; t++) begin
+      first[t] = (7 + 2 * t) % RAS_ENTRIES;
+      records[t] = seen(call_at[t], 1);
+      bench.resteer(t, call_at[t], 4'(first[t] - 1));
+      value[t][first[t]] = call_at[t] + 32'h4;
+      written[t][first[t]] = 1;
+    end
+    folded = 0;
+    for (int i = 0; i < 400 && !folded; i++) begin
+      step();
+      folded = 1;
+      for (int t = 0; t < THREADS; t++)
+        if (seen(call_at[t], 1) == records[t])
+          folded = 0;
+    end
+    require(folded, "a trained call was not folded");
+    for (int k = 1; k < 3; k++)
+      for (int t = 0; t < THREADS; t++) begin
+        link_write(t, (first[t] + k) % RAS_ENTRIES, spin_at[t], value[t][(first[t] + k) % RAS_ENTRIES]);
+        written[t][(first[t] + k) % RAS_ENTRIES] = 1;
+      end
+    step(20);
+    for (int entry = 0; entry < RAS_ENTRIES; entry++)
+      probe_entry(entry, return_at, value, written);
+
+    // every other entry
+    for (int entry = 0; entry < RAS_ENTRIES; entry++)
+      for (int t = 0; t < THREADS; t++)
+        if (!written[t][entry]) begin
+          link_write(t, entry, spin_at[t], value[t][entry]);
+          written[t][entry] = 1;
+        end
+    step(20);
+    for (int entry = 0; entry < RAS_ENTRIES; entry++)
+      probe_entry(entry, return_at, value, written);
+    stop_all();
+    step(20);
+  endtask
+
   task automatic test_review_update();
     logic [31:0] loop_at[THREADS];
     logic [31:0] branch_at;
@@ -2827,6 +3046,7 @@ module cieza_ifu_tb;
       "axi_reset": test_axi_reset();
       "review_fetch": test_review_fetch();
       "review_branch": test_review_branch();
+      "return_depth": test_return_depth();
       "review_update": test_review_update();
       "stress": test_stress();
       "fetch_fault": test_fetch_fault();

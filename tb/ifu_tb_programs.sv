@@ -110,6 +110,16 @@ package ifu_tb_programs;
     return base;
   endfunction
 
+  // a loop around one call
+  function automatic logic [31:0] call_loop(ifu_program p, logic [31:0] base, logic [31:0] callee);
+    p.org(base);
+    p.alu(3);
+    p.call(callee);
+    p.alu(3);
+    p.jump(base);
+    return base;
+  endfunction
+
   // Calls nested to a given depth that end in a spin at the deepest level.
   // Each level returns to its own address, so a return that pops a wrong
   // stack entry is always mispredicted.
