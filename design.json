@@ -72,7 +72,7 @@
       "+test=core_reset+reset_phase",
       "+test=axi_reset",
       "+test=review_fetch",
-      "+test=review_branch",
+      "+test=review_branch+return_depth",
       "+test=review_update",
       "+test=stress +seed=1",
       "+test=fetch_fault+decode_order"
