@@ -196,6 +196,110 @@ The function check's own runs of 22, 93 and 107 stop at the same cycles with
 the same errors. In the four-state simulator ``core_reset`` and ``locks``
 pass at seed 1 with their new parts.
 
+Return stack entries
+--------------------
+
+The release run of ``a063f5e`` left two new survivors on the base, 3 and 32.
+Mutant 32 inverts one input bit of the OR that sets thread 0's written flags
+in its return stack, so the flag of entry 6 flips at each write to another
+entry and is set by a write to entry 6. A return on entry 6 then folds when
+the entry was never written, or stays unfolded after it was. The deep-call
+parts of ``+test=review_branch`` only asked that some deep return folded at
+least once, which a single wrong return does not disturb.
+
+``+test=return_depth``, written from the *Cieza-IFU interface* (Branch
+records and folding), now runs after ``review_branch`` in the same run, so the list keeps
+twelve runs. It has two parts:
+
+* Every thread loops over one chain of nested calls, entered at level ``t``
+  so that it nests 15 - ``t`` deep, from its own pointer base (``3t``), so
+  the pointers wrap through entry 0. After three laps, no thread may
+  mispredict over a window of 900 cycles, and the return of every level must
+  fold in it.
+* After a reset of its own and the clear, each thread is resteered onto a
+  trained return with its pointer at each of the 16 entries, in three
+  rounds: before any write, after one folded call and two link writes per
+  thread, and after every other entry is written. A return on an unwritten
+  entry must reach decode as an instruction, and one on a written entry must
+  fold to the address written there.
+
+The check on commit ``0514f58`` (``--only
+design,bench,gatesim,coverage,mutants``, the layout of L28) passed on the
+base and on ECO 1::
+
+   PASS  bench        16 of 16 items passed, 27 s
+   PASS  coverage     3 of 3 items passed, 30 s
+   PASS  mutants      2 of 2 items passed, 509 s
+           note: all: set aside by rule, without proof, and redrawn: 6, 18. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 3 (all): rtl/ifu_fetch.sv:173: u_fetch.miss_first[2] stuck at 1 in 'miss_first & {THREADS{refill_ready}}', in the logic of u_fetch.wait_release (Yosys's $and, pin A, bit 2 of 6)
+           note: survivor 91 (control): rtl/ifu_refill.sv:489: u_memory.u_refill.lock_urgent is never reset
+   PASS  gatesim      24 of 24 items passed, 529 s
+
+.. list-table:: Function check of ``0514f58``
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO 1
+   * - Lines
+     - 100% (949 of 949)
+     - 100% (956 of 956)
+   * - Branches
+     - 99.45% (361 of 363)
+     - 99.46% (365 of 367)
+   * - Mutants, all modules
+     - 29 of 30 (1 equivalent, 2 set aside)
+     - 29 of 30 (1 equivalent, 2 set aside)
+   * - Mutants, control logic
+     - 19 of 20 (1 equivalent)
+     - 19 of 20 (1 equivalent)
+   * - Survivors
+     - 3, 91
+     - 3, 91
+
+Mutant 32 is caught by the run ``review_branch+return_depth`` on both. The
+test was also run outside the command on scratch copies of the RTL, in the
+two-state simulator:
+
+.. list-table:: Bad inputs, ``+test=return_depth``
+   :header-rows: 1
+
+   * - Copy
+     - ``return_depth``
+     - ``review_branch`` alone
+   * - thread 0's flag of entry 6 flips at writes to other entries
+     - fails
+     - passes
+   * - thread 3's flag of entry 8 never set
+     - fails (``return on stack entry 8 ... did not fold there``)
+     - fails
+   * - written flags not reset by ``rst_n``
+     - fails (entries written before the reset fold after it)
+     - passes
+   * - the RTL as committed
+     - passes
+     - passes
+
+On the first copy the run stops first at the model's own hit check during
+the warm-up. With ``+max_errors=200`` both new checks report too, at the
+return of level 5 and at entry 6 in the first round of probes. The sum of
+the twelve runs' simulation times in the command's bench was 9.6 s, of
+which the shared run took 2.0 s. On ECO 2 the command's design, bench and
+gatesim checks of the same commit fail only ``review_update``, in the bench
+and on both netlists, as before, and pass ``review_branch+return_depth``.
+
+Mutant 3 holds ``miss_first`` of thread 2 at 1 where it releases a waiting
+thread, so thread 2, while in the refill order behind another thread and
+with the refill idle, fetches again at once, misses and waits again until
+the thread ahead of it takes the refill. The interface states the order in
+which refills start and that the first thread's group alone may start one,
+but not when the threads behind it fetch again, and its rule for write
+slots is stated through eligibility. The extra fetches can move a waiting
+write's slot by a few cycles, within those rules, so no test of what the
+interface states can tell the mutant from the design. The command's prover
+does not settle it in its time. It stays a survivor, with a row under Known
+weaknesses.
+
 Resteer order at decode in ECO 2
 --------------------------------
 
@@ -472,6 +576,20 @@ Each row is a mutant that survives or a branch that no run reaches.
      - equivalent under every stimulus, as shown under Survivors of the
        default draw; the command's prover does not settle it in its time,
        so it stays a survivor in the figures
+   * - ``ifu_fetch``, ``wait_release`` with ``miss_first`` of thread 2
+       held at 1 (3)
+     - a thread behind another in the refill order that fetches again
+       while the refill is idle
+     - the interface leaves free when such a thread fetches again, so no
+       port shows the wasted fetches (Return stack entries); a check inside
+       the design could, but sign-off's bench may not reach inside it
+   * - ``return_depth``, nested calls
+     - a written flag that flips at each write to another entry, on an
+       entry followed by an even count of writes in a lap
+     - each thread's depth and pointer base decide which entries see an
+       odd count; the probes cover every entry unwritten and written, but
+       not after the writes that the flips need. Thread 0, 15 deep, makes
+       two or three laps in the 900-cycle window, where two are required
    * - ``ifu_memory``, FIFO resets in ``test_mode``
      - the test-mode arms of both reset selects
      - the bench runs in functional mode only; the scan shift check

@@ -113,7 +113,8 @@ ECO 2's bench, gate-level, coverage and mutant items are open on
 layout L28*. The base's mutants 3 and 32 are new survivors of this draw: 3
 (``u_fetch.miss_first[2]`` stuck at 1 where it releases a waiting thread)
 wastes fetch slots without changing an output of the bench's tests, and 32
-was not analysed.
+was not analysed in this run. Run record *Bench quality* (Return stack
+entries) gives both, and the test that now catches 32.
 
 Layout L27
 ----------

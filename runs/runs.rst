@@ -489,3 +489,13 @@ stand beside this table.
      - 0 (sign-off)
      - 846,299 (base, sign-off)
      - *Release sign-off*, *Base mends and layout L28*
+   * - function check with ``+test=return_depth`` on layout L28: base and ECO 1 whole, ECO 2 design, bench and gatesim
+     - ``0514f58``
+     - sign-off design, bench, gatesim, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Bench quality*

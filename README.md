@@ -66,7 +66,7 @@ figures in `runs/signoff.csv`) unless the row says otherwise.
 | Static IR drop | <= 3% per rail, 5 mW per macro | `VPWR` 1.33% (24.0 mV), `VGND` 1.29% (23.2 mV), fed over the 86 met5 strap ends of each rail | sign-off, L28 |
 | Power on the workload | no target | 232.1 mW at tt (L27: 233.3 mW, 134.9 mW of it in the 13 memories, whose views charge 13.8 pJ on every clock edge of each port of a 2 KB memory and to which the sign-off limits add 5 mW each) | sign-off, L28 |
 | Coverage | 90% of lines and branches | 100% of lines (949 of 949), 99.45% of branches (361 of 363) | sign-off, L28 |
-| Mutants caught | 85% of all, 70% in control | 28 of 30 over all modules, 19 of 20 in control logic; 2 set aside by the command's rule, and 3, 32 and 91 survive (below) | sign-off, L28 |
+| Mutants caught | 85% of all, 70% in control | 29 of 30 over all modules, 19 of 20 in control logic; 2 set aside by the command's rule, and 3 and 91 survive (below). The release run, before `+test=return_depth`, caught 28 of 30, with 32 surviving as well | function check of `0514f58` (`--only design,bench,gatesim,coverage,mutants`); *Bench quality*, Return stack entries |
 | Equivalence of the routed netlist | proved | routed netlist equal to synthesis at 402 outputs, 15,503 registers and 738 memory inputs, with `scan_en` and `test_mode` at 0; synthesis equal to the RTL (`rtl`); the routed netlist equal to the RTL in CI | sign-off `equiv`, L28; CI |
 | ECO 2 room on the base | >= 0.3 ns at ss | -1.913 ns at `u_data_w1_s2.u_macro/addr1[3]`: the `ex_` input delay, 2.111 ns of the base's buffers on the decode's inputs, the revision's decode and select and 1.803 ns of trunk (L27: -1.410 ns) | `reports/final.rpt` of L28; *ECO layout* |
 
@@ -118,12 +118,14 @@ off with their own configurations.
   mends. The test is kept. Gate-level runs, coverage and mutants of ECO 2
   stay open with it (run record *Base mends and layout L28*).
 - Mutants 3 (`u_fetch.miss_first[2]` stuck at 1 where it releases a waiting
-  thread) and 32 (a bit of `gen_thread[0].u_ras.written` inverted) survive
-  on the base. Mutant 3 lets the thread fetch again while another thread is
-  first in the refill order, which wastes fetch slots but changes no
-  output of the bench's tests; no test measures it. Mutant 91 (the lock
-  write's urgent flag without a reset) survives as before and changes no
-  output (run record *Bench quality*).
+  thread) and 91 (the lock write's urgent flag without a reset) survive on
+  the base and on ECO 1. Mutant 3 lets a thread behind another in the
+  refill order fetch again while the refill is idle. The interface leaves
+  open when such a thread fetches again, so no test of it at the ports can
+  tell, and the wasted fetch slots stay unmeasured. Mutant 91 changes no
+  output (run record *Bench quality*). Mutant 32 (a bit of
+  `gen_thread[0].u_ras.written` inverted), a survivor of the release run,
+  is caught by `+test=return_depth`.
 - `reset_phase` in sign-off's bench does not catch the mid-cycle clears of
   design review D4 on the unmended RTL: only the project's
   `make check-reset-clears`, whose watch reaches inside the design, does.
