@@ -69,7 +69,17 @@ Clocks and port timing
    * - ``axi_clk``
      - 78 MHz (12.82 ns)
      - 25 MHz (40 ns)
-     - asynchronous to ``clk``
+     - asynchronous to ``clk``, at more than a third and less than three
+       times its frequency
+
+The bound comes from the clear after a reset. The side that was not reset,
+or of two that were the one that has already seen the other's clear, ends
+its clear at the fifth edge of its own clock after the other domain's reset
+is released. The other side's synchronizer of that clear is held in reset
+until the release, so it must take an edge of its own clock before the clear
+ends. This fails once one period of the slower clock exceeds four of the
+faster, and the limit of a third keeps one cycle of the faster clock in
+hand.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -240,11 +250,11 @@ must:
   release
 * hold both resets inactive while the scan chains shift
 
-Either reset may be asserted alone, at any time and for any length, and no
-order between them is needed. While a reset is low, no port behind it takes
-or offers a transfer. After ``rst_n`` is released each thread is stopped
-until execute resteers it, and execute may send packets from the first
-cycle. The block then clears its tags, target-address cache and branch
+With the two clocks in the ratio that the clock table gives, either reset
+may be asserted alone, at any time and for any length, and no order between
+them is needed. While a reset is low, no port behind it takes or offers a
+transfer. After ``rst_n`` is released each thread is stopped until execute
+resteers it, and execute may send packets from the first cycle. The block then clears its tags, target-address cache and branch
 counters, in 1,024 cycles, during which all fetches miss and refills wait.
 
 .. list-table:: One domain in reset

@@ -60,7 +60,9 @@ Every port except ``axi_clk``, ``axi_rst_n`` and ``m_axi_*`` is in the
    * - ``axi_clk``
      - in
      - 1
-     - AXI fabric clock, 78 MHz, asynchronous to ``clk``
+     - AXI fabric clock, 78 MHz, asynchronous to ``clk``. ``clk`` and
+       ``axi_clk`` must each run at more than a third of the other's
+       frequency.
    * - ``axi_rst_n``
      - in
      - 1
@@ -665,10 +667,11 @@ Requests that meet
 Resets
 ------
 
-While ``rst_n`` is low, ``dec_valid``, ``dec_fault`` and ``dec_br_valid`` are
-0, ``ex_`` packets are ignored, and every thread is stopped when it rises.
-A fault that was set or offered when ``rst_n`` fell is lost, and no fault
-group is offered after the release. While
+What follows holds while ``clk`` and ``axi_clk`` keep the frequency ratio
+given under Ports. While ``rst_n`` is low, ``dec_valid``, ``dec_fault`` and
+``dec_br_valid`` are 0, ``ex_`` packets are ignored, and every thread is
+stopped when it rises. A fault that was set or offered when ``rst_n`` fell
+is lost, and no fault group is offered after the release. While
 ``axi_rst_n`` is low, ``m_axi_arvalid`` and ``m_axi_rready`` are 0, and
 ``m_axi_rready`` is still 0 at the first edge of ``axi_clk`` after it rises.
 
